@@ -1,0 +1,156 @@
+Verification plan
+=================
+
+The top-level testbench (``tb/dpd_tb.sv``) checks every DAC output of both
+branches in every cycle against a scoreboard of the sample path, and checks
+registers against expected values. The reference model (``model/``) decides
+what to expect: it simulates the block bit for bit from the *Predistorter
+specification*, including the learning loop, and writes one script per bench
+run into ``tests/cases/``. The bench interprets the script, drives the ports,
+closes the loop through a PA model, and ends with ``BENCH PASS`` when nothing
+failed.
+
+Test signal
+-----------
+
+Each branch has a 32-bit xorshift generator (``s ^= s << 13``,
+``s ^= s >> 17``, ``s ^= s << 5``, on unsigned 32-bit values). On every valid
+slot it steps twice, ``s1 = xs(s)`` and ``s2 = xs(s1)``, keeps ``s2``, and
+forms::
+
+    I = ((sx(s1[11:0]) + sx(s1[27:16])) * amp) >> 12
+    Q = ((sx(s2[11:0]) + sx(s2[27:16])) * amp) >> 12
+
+where ``sx`` reads 12 bits as two's complement, ``>>`` is an arithmetic
+shift and ``amp`` (0 to 2047) is the branch's amplitude. The generator does
+not step on an invalid slot, and the data ports then hold the last valid
+sample. Before the stream starts, and after a stream stop, ``tx_valid`` and
+the data ports are zero.
+
+A gap pattern with period ``N`` and length ``G`` makes the last ``G`` slots
+of every ``N`` invalid, counted from the slot at which the pattern is set.
+``N = 0`` means every slot is valid.
+
+PA model
+--------
+
+Feedback is formed from the DAC outputs of both branches. For branch ``b``
+with the other branch ``o``, the feedback register sees on edge
+``k + 1 + D`` the value computed from the DAC ports after edge ``k``::
+
+    p  = rnd(uI^2 + uQ^2, 13)
+    t3 = rnd(u * p, 13)                       (each part)
+    z  = rnd(c1 * u, 14) + rnd(c3 * t3, 14) + rnd(k * u_o, 14)
+    f  = sat(rnd(z, 2), 12)
+
+``u`` and ``u_o`` are the DAC samples (14-bit parts), and ``c1``, ``c3`` and
+``k`` are complex Q2.14 coefficients of the branch. The operations are those
+of the specification's notation. Before the first DAC output, and while the
+DAC ports are zero, ``u = 0``. ``D`` (0 to 31) is the loop delay that the
+search must find.
+
+Scripts
+-------
+
+A script is a hex file of 32-bit words, read by ``$readmemh``. Each command
+is a header word, ``[31:24]`` opcode and ``[23:0]`` the number of argument
+words that follow. Slots are ``clk_smp`` cycles counted from the stream start
+(slot 0 is the edge that loads the first streamed sample) and numbered again
+from 0 after each core reset, at the first edge on which the core takes
+samples. Commands run in order. A wait blocks the script, and the stream goes
+on meanwhile. APB commands block the script until their transfer ends.
+
+====== ===================== ================================================================
+opcode command               arguments
+====== ===================== ================================================================
+0x01   ``SEED``              seed A, seed B (non-zero)
+0x02   ``AMP``               amplitude A, amplitude B
+0x03   ``GAPS``              period ``N``, length ``G``
+0x04   ``PA``                ``D``, then ``c1``, ``c3``, ``k`` of A, then of B, each
+                             ``{I[15:0], Q[15:0]}``
+0x05   ``START``             none. Starts the stream on the next slot, which becomes slot 0
+0x06   ``STOP``              none. Zero and invalid from the next slot on
+0x10   ``WAIT_SLOT``         slot number. Waits until that slot has been loaded
+0x11   ``WAIT_NS``           nanoseconds
+0x20   ``WRITE``             address, data, expected ``PSLVERR`` (0 or 1)
+0x21   ``READ``              address, expected data, mask, expected ``PSLVERR``. Fails when
+                             ``(prdata & mask) != expected`` or the error flag differs
+0x22   ``POLL``              address, expected data, mask, timeout in slots. Reads until the
+                             masked data matches. Fails on a timeout or ``PSLVERR``
+0x23   ``FIGURE``            address, figure code (1 ``window_cycles``). Reads the register
+                             and prints ``FIGURE NAME VALUE``
+0x30   ``TABLE``             table code, page, then 64 gains ``{I, Q}`` by bin. Sets the
+                             scoreboard's copy of that page. Codes: 0 own A ``G0``, 1 own A
+                             ``G1``, 2 own B ``G0``, 3 own B ``G1``, 4 cross A, 5 cross B,
+                             6 tap-2 A, 7 tap-2 B
+0x31   ``SWAP``              sample number, target state. The scoreboard switches both
+                             branches to the target from that valid sample on
+0x40   ``CORE_RESET``        low slots, phase in ps. ``rst_n`` falls at the phase after the
+                             edge of the current slot and rises at the same phase after the
+                             edge ``low slots`` later. The phase is less than half a period
+0x41   ``APB_RESET``         low ``pclk`` cycles, phase in ps after a ``pclk`` rising edge
+0x42   ``WRITE_RESET``       address, data, delay in ps, low slots. Starts a write and, that
+                             delay after the write's setup phase, asserts ``rst_n`` for that
+                             many slots. The write must end with ``PSLVERR``
+0x50   ``LATENCY``           none. Measures the latency of each branch on the next non-zero
+                             valid sample after zeros and prints ``FIGURE latency_a_cycles``
+                             and ``FIGURE latency_b_cycles``
+0xFF   ``END``               none
+====== ===================== ================================================================
+
+After a core reset the scoreboard returns to bypass, zero history and sample
+number 0, keeps its table copies (the macros are not reset), and expects
+zero DAC outputs from the first edge after ``rst_n`` falls until the first
+output of a sample taken after the release. The generator keeps stepping on
+the valid slots of the reset period. A table entry that no ``TABLE`` command
+has set is unknown, and an expected output that needs it fails the run.
+
+Runs
+----
+
+============================ ========================================================================
+run (``+test=``)             what it shows
+============================ ========================================================================
+``workload``                 Sustained traffic at full valid rate with the loop on for three
+                             windows and two swaps. Prints the latency and ``window_cycles``
+                             figures and gives the activity for power.
+``delays``                   Loop delays 0, 1 and 31 in turn, odd and even, each found by a
+                             requested search on aligned windows and followed by an update (R1).
+                             A repeated search measures from aligned packers (case S2).
+``first_swap``               The first swap after reset from random macro contents. Every output
+                             is checked, so no output may use an unwritten page (R2).
+``phases``                   Software swaps with ``ALIGN = 2`` and offsets 0 to 3, so a swap lands
+                             in each of the four ``clk_qtr`` phases, both branches on one sample
+                             (R3).
+``core_reset``               ``rst_n`` alone in mid-traffic at its minimum length, from a random
+                             point, in each cycle of a ``clk_qtr`` period, and in each step of a
+                             register-file write, with an access on the first cycle after the
+                             release (R4, S4).
+``apb_reset``                ``presetn`` alone in the middle of a transfer, and both resets
+                             together.
+``muted``                    Branch B muted for several windows while A adapts and both keep
+                             swapping, then A muted with the loop on, which must keep A's weights
+                             (R5, S1).
+``no_signal``                The loop enabled before traffic. The search repeats until a window
+                             has signal (S3).
+``gaps``                     Invalid slots in the stream, entering as zero samples (S5).
+``registers``                The register map, reset values, error responses and refused writes.
+``saturation``               Software tables at full scale, so the output saturates in both
+                             directions.
+``build``                    Software weights, a software build and a swap, checking the table
+                             build against the model.
+============================ ========================================================================
+
+R1 to R8 are the plan review's cases and S1 to S5 those of the second
+review (*Design review*).
+
+Own scripts
+-----------
+
+* The phase simulation (``make phase``) runs the RTL in Icarus with probes
+  on the dividers. After every reset both dividers start in the same phase,
+  every ``clk_qtr`` rise meets a ``clk_half`` rise, and a swap placed in each
+  of the four ``clk_qtr`` phases switches both branches on the same sample.
+* The four-state simulation (``make xcheck``) runs the RTL in Icarus from
+  unknown flops and memories, and fails if any control output (``pready``,
+  ``pslverr``, ``scan_out``) or any DAC bit is unknown after the reset.

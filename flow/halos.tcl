@@ -1,0 +1,15 @@
+# KEEP-OUTS
+# Every macro gets a hard placement blockage over its halo.
+
+set block [ord::get_db_block]
+set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}

@@ -1,0 +1,155 @@
+# SCAN CHAINS
+# The scan flops are stitched by location into 16 chains, each within one
+# functional clock domain (clk_corr counts as clk_half and clk_solve as
+# clk_qtr). A synchronizer's stages stay together and in order, so a chain
+# never ends on a first stage and a first stage feeds only its second. The
+# flops have QN only, so each chain inverts at every stage.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 16
+set band_height [expr {10.0 * $dbu}]
+
+# Domains of the scan flops
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clocks [sta::get_name [lindex [get_property [get_pins [$inst getName]/CLK] clocks] 0]]
+  if {[llength [get_property [get_pins [$inst getName]/CLK] clocks]] != 1} {
+    error "scan flop [$inst getName] is not on exactly one clock"
+  }
+  dict lappend domains $clocks $inst
+}
+
+# Units, a synchronizer's stages as one
+proc stitch_units {insts} {
+  set firsts {}
+  set seconds {}
+  set units {}
+  foreach inst $insts {
+    set name [$inst getName]
+    if {[regsub {stage1_q} $name {stage2_q} partner]} {
+      dict set firsts $partner $inst
+    } elseif {[string match *stage2_q* $name]} {
+      dict set seconds $name $inst
+    } else {
+      lappend units [list $inst]
+    }
+  }
+  dict for {partner first} $firsts {
+    if {![dict exists $seconds $partner]} {
+      error "synchronizer stage [$first getName] has no second stage in its domain"
+    }
+    lappend units [list $first [dict get $seconds $partner]]
+    dict unset seconds $partner
+  }
+  dict for {name second} $seconds {
+    lappend units [list $second]
+  }
+  return $units
+}
+
+# Serpentine order over horizontal bands, so that a run of units is compact
+proc serpentine {units band_height} {
+  set keyed {}
+  foreach unit $units {
+    lassign [[lindex $unit 0] getLocation] x y
+    set band [expr {int($y / $band_height)}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $unit]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 1 $keyed] {
+    lappend ordered $item
+  }
+  set result {}
+  foreach item [lsort -integer -index 0 $ordered] {
+    lappend result [lindex $item 2]
+  }
+  return $result
+}
+
+# Chains per domain in proportion to its flops, at least one each
+set total 0
+dict for {clock insts} $domains {
+  incr total [llength $insts]
+}
+set shares {}
+set given 0
+dict for {clock insts} $domains {
+  set share [expr {max(1, int(floor($chain_count * [llength $insts] / double($total))))}]
+  dict set shares $clock $share
+  incr given $share
+}
+while {$given < $chain_count} {
+  set best ""
+  set best_load 0
+  dict for {clock insts} $domains {
+    set load [expr {[llength $insts] / double([dict get $shares $clock])}]
+    if {$load > $best_load} {
+      set best $clock
+      set best_load $load
+    }
+  }
+  dict incr shares $best
+  incr given
+}
+
+# Moves one load of a scan output's tie cell onto the chain's last net
+proc connect_scan_output {port net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set load $bterm
+  set load_net [$bterm getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$load_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "$port has no driver"
+    }
+    set driver_inst [$driver getInst]
+    if {[string match BUF* [[$driver_inst getMaster] getName]]} {
+      set load [$driver_inst findITerm A]
+      set load_net [$load getNet]
+      continue
+    }
+    if {![string match TIELO* [[$driver_inst getMaster] getName]]} {
+      error "$port is driven by [$driver_inst getName], not by a tie cell"
+    }
+    break
+  }
+  $load disconnect
+  $load connect $net
+  if {[llength [$load_net getITerms]] + [llength [$load_net getBTerms]] == 1} {
+    odb::dbInst_destroy $driver_inst
+    odb::dbNet_destroy $load_net
+  }
+}
+
+set chain 0
+foreach clock [lsort [dict keys $domains]] {
+  set units [serpentine [stitch_units [dict get $domains $clock]] $band_height]
+  set count [dict get $shares $clock]
+  set per_chain [expr {int(ceil([llength $units] / double($count)))}]
+  for {set part 0} {$part < $count} {incr part} {
+    set chain_units [lrange $units [expr {$part * $per_chain}] [expr {($part + 1) * $per_chain - 1}]]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    foreach unit $chain_units {
+      foreach inst $unit {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+        incr length
+      }
+    }
+    connect_scan_output "scan_out\[$chain\]" $net
+    utl::info FLW 901 "Scan chain $chain: $clock, $length flops"
+    incr chain
+  }
+}

@@ -1,0 +1,93 @@
+# PHYSICAL FLOW
+# Stages run OpenROAD-flow-scripts' do- targets, which ignore file dates. A
+# stage is redone when the sha256 of its inputs, chained with the stamp of
+# the stage before, differs from its stamp.
+
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_NAME    ?= flow
+FLOW_BUILD   ?= $(FLOW_ROOT)/build/$(FLOW_NAME)
+FLOW_RESULTS  = $(FLOW_BUILD)/results/asap7/dpd/base
+FLOW_REPORTS  = $(FLOW_BUILD)/reports/asap7/dpd/base
+FLOW_LOGS     = $(FLOW_BUILD)/logs/asap7/dpd/base
+FLOW_STAMPS   = $(FLOW_BUILD)/stamps
+FLOW_CORES   ?= 8
+
+# The platform sets DONT_USE_CELLS after the design's configuration, so the
+# list goes on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_BUILD) \
+  PROJECT_ROOT=$(FLOW_ROOT) \
+  NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  $(FLOW_OVERRIDES)
+
+FLOW_RTL      = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+FLOW_SETTINGS = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/mk/flow.mk
+FLOW_SDC      = $(FLOW_ROOT)/constraints/dpd_func.sdc $(FLOW_ROOT)/constraints/dpd_shift.sdc
+
+SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SETTINGS) $(FLOW_SDC)
+FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_swap.tcl floorplan_geometry.tcl pins.tcl macros.tcl halos.tcl pdn.tcl check_grid.tcl)
+GPL_INPUTS       = $(FLOW_ROOT)/flow/scan_stitch.tcl
+DPL_INPUTS       = $(FLOW_ROOT)/flow/report_place.tcl
+
+# $(1) stage, $(2) stage before, $(3) inputs, $(4) targets of the stock flow
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( { cat $(FLOW_STAMPS)/$(2) 2>/dev/null; cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(3)); echo '$(FLOW_OVERRIDES)'; } | sha256sum | cut -d' ' -f1); \
+	if [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1) && \
+	  $(ORFS) $(4) && \
+	  echo $$hash > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: synth floorplan place global-place ci-flow early check-floorplan check-floorplan-selftest
+
+synth:
+	$(call flow_stage,synth,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth do-synth-report)
+	@grep -E " cells$$|Chip area" $(FLOW_REPORTS)/synth_stat.txt | head -2
+
+floorplan: synth
+	$(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan)
+
+global-place: floorplan
+	$(call flow_stage,global-place,floorplan,$(GPL_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: global-place
+	$(call flow_stage,place,global-place,$(DPL_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	@$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_6_report_place >/dev/null
+	@grep -E "^(cells|clock|hold) " $(FLOW_LOGS)/3_6_report_place.log
+
+# CI stops after global placement. An unconnected supply stops the grid
+# step, and the checks below fail on an unconstrained endpoint, a
+# constraint that matches nothing and an illegal macro.
+ci-flow: global-place
+	@$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ci_check.tcl RUN_LOG_NAME_STEM=3_3_ci_check >/dev/null
+	@if grep -E "not found|unconstrained endpoints|unclocked|no clock" $(FLOW_LOGS)/3_3_ci_check.log; then \
+	  echo "ci-flow: constraint faults above"; exit 1; fi
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan FLOORPLAN_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+early: global-place
+	cd $(FLOW_ROOT) && signoff run signoff/dpd.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+
+FLOORPLAN_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+check-floorplan:
+	cd $(FLOW_ROOT) && FLOORPLAN_ODB=$(FLOORPLAN_ODB) FLOW_RESULTS=$(FLOW_RESULTS) \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# A copy of the placed database with one own table mirrored must fail.
+FAULTY_ODB = $(FLOW_BUILD)/faulty_floorplan.odb
+
+check-floorplan-selftest:
+	echo 'read_db $(FLOORPLAN_ODB); foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] getName] eq "fakeregfile_128x64"} { $$inst setOrient MY; break } }; write_db $(FAULTY_ODB)' \
+	  | openroad -exit -no_init -no_splash >/dev/null
+	cd $(FLOW_ROOT) && if FLOORPLAN_ODB=$(FAULTY_ODB) FLOW_RESULTS=$(FLOW_RESULTS) \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a mirrored own table"; exit 1; fi
+	@echo "check_floorplan failed the mirrored own table, as it must"

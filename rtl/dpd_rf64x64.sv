@@ -1,0 +1,26 @@
+// Two-clock 64x64 register file for the gain tables.
+module dpd_rf64x64 (
+  input  logic        rclk,
+  input  logic        ren,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        wclk,
+  input  logic        wen,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask
+);
+
+  fakeregfile_64x64 u_macro (
+    .rclk      (rclk),
+    .wclk      (wclk),
+    .rdata_out (rdata),
+    .wen_in    (wen),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  (wmask)
+  );
+
+endmodule
