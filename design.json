@@ -1,6 +1,7 @@
 {
   "top": "dpd",
   "files": [
+    "rtl/dpd.sv",
     "rtl/dpd_apb.sv",
     "rtl/dpd_capture.sv",
     "rtl/dpd_clock_gate.sv",
