@@ -23,6 +23,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan shift is off in functional mode.
 set_case_analysis 0 [get_ports scan_en]
 
+# The bypass input of the pclk mux carries clk_smp in shift mode only. The
+# timer's clock network ignores case analysis and would see both clocks on
+# the APB registers, so the arc is cut in functional mode.
+set_disable_timing -from B1 -to Y [get_cells u_clocks.u_apb_mux.u_mux]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -82,7 +82,7 @@ registers and after ``rst_n`` for the others.
 ======= ================= ==== ============ ==================================================================
 offset  name              type reset        fields
 ======= ================= ==== ============ ==================================================================
-0x000   ``ID``            RO   0x44500002   [31:16] 0x4450, [3:0] ``TAPS``
+0x000   ``ID``            RO   0x44500001   [31:16] 0x4450, [3:0] ``TAPS``
 0x004   ``CORE_STATUS``   RO   0            [0] core ready, as seen through the pclk synchronizer
 0x010   ``CTRL``          RW   0            [0] ``ENABLE`` loop on. [1] ``SEARCH`` write 1 to request a delay
                                             search, reads 0

@@ -38,17 +38,25 @@ part separately. A sample or gain is packed ``{I, Q}``, I in the upper half.
 Sizing
 ------
 
-``TAPS`` is the number of own taps per branch (range 1 to 3, set to 2). With
+``TAPS`` is the number of own taps per branch (range 1 to 3). With
 ``K = 3*TAPS + 2`` basis functions the correlator accumulates
 ``K(K+1)/2 + K`` entries per branch.
 
-===== === ======= =========================== ==================
-TAPS  K   entries clk_half cycles per window  table macros
-===== === ======= =========================== ==================
-1     5   20      10,240                      own, cross
-2     8   44      22,528                      own, cross
-3     11  77      39,424                      own, cross, tap 2
-===== === ======= =========================== ==================
+===== === ======= =========================== ================== ==================
+TAPS  K   entries clk_half cycles per window  table macros       synthesized cells
+===== === ======= =========================== ================== ==================
+1     5   20      10,240                      own, cross         105,748
+2     8   44      22,528                      own, cross         115,218
+3     11  77      39,424                      own, cross, tap 2  134,112
+===== === ======= =========================== ================== ==================
+
+The cell counts are those of the first synthesis of the full RTL at each
+value (run record *TAPS choice*). Every value lies above the planned 50,000
+cells, so ``TAPS`` is set to 1, the nearest. The planned size of the block is
+corrected to about 106,000 synthesized cells (about 17,800 um² of cells),
+because the two correlator lanes (about 13 multipliers each, recomputing the
+basis functions at one sample per cycle) and the solver's two 32 x 33-bit
+multipliers dominate, and neither depends on ``TAPS``.
 
 Sample path
 -----------
@@ -221,11 +229,13 @@ Each lane normalises its feedback with a complex gain register (``FB_GAIN``,
 Basis index ``k = 3m + j`` is own tap ``m`` (``m < TAPS``) of order
 ``2j + 1``, taken from the lane's own ``y[i - m]`` (zero for ``i - m < 0``).
 The last two indices, ``3*TAPS`` and ``3*TAPS + 1``, are the cross term of
-orders 1 and 3, taken from the other lane's ``y[i]``. At ``TAPS = 2``::
+orders 1 and 3, taken from the other lane's ``y[i]``. At ``TAPS = 1``::
 
     phi_0 = q1(y[i])    phi_1 = q3(y[i])    phi_2 = q5(y[i])
-    phi_3 = q1(y[i-1])  phi_4 = q3(y[i-1])  phi_5 = q5(y[i-1])
-    phi_6 = q1(v[i])    phi_7 = q3(v[i])
+    phi_3 = q1(v[i])    phi_4 = q3(v[i])
+
+At ``TAPS = 2`` the own tap 1 (``q1``, ``q3``, ``q5`` of ``y[i-1]``) takes
+indices 3 to 5 and the cross term moves to 6 and 7.
 
 Accumulation
 ~~~~~~~~~~~~
@@ -241,8 +251,8 @@ Entries are Q.16 sums over the window. Entry index ``e`` runs over the upper
 triangle row by row, ``(0,0), (0,1), ... (0,K-1), (1,1), ... (K-1,K-1)``,
 and then ``r_0`` to ``r_(K-1)``. Both lanes run in lockstep on the same
 entry. Products follow each other without gaps, so a window takes exactly
-``512 * entries`` cycles from its first product to its last (22,528 at
-``TAPS = 2``), which ``ACC_CYCLES`` reports. Each finished entry is handed to
+``512 * entries`` cycles from its first product to its last (10,240 at
+``TAPS = 1``), which ``ACC_CYCLES`` reports. Each finished entry is handed to
 the solver, which stores it in the branch's covariance macro.
 
 Each capture macro sees at most two reads in four ``clk_half`` cycles: the
@@ -328,7 +338,7 @@ The solver also sequences the loop. Once enabled it runs:
    to step 2.
 
 The update, from the last entry to the swap request, takes at most 4,096
-``clk_qtr`` cycles at ``TAPS = 2``. The idle page is never written again
+``clk_qtr`` cycles at any ``TAPS``. The idle page is never written again
 until 512 valid samples have passed since the swap that freed it. Clearing
 ``CTRL.ENABLE`` stops the sequence at once and abandons the capture or
 accumulation in progress. A swap already requested still lands, and
@@ -353,7 +363,7 @@ step                                      bound
 ========================================= ==================================
 capture done, after the start sample       at most 512 + 32 + 64
 search done, after capture done            at most 34,000
-accumulation done, after capture done      at most 45,056 + 256
+accumulation done, after capture done      at most 1,024 x entries + 256
 swap request, after accumulation done      at most 16,384
 next capture armed, after a swap lands     at most 64
 ========================================= ==================================

@@ -23,30 +23,45 @@ foreach inst [$block getInsts] {
   dict lappend domains $clocks $inst
 }
 
-# Units, a synchronizer's stages as one
+# The flop that a flop's output feeds, through inverters or buffers
+proc fed_flop {inst} {
+  set net [[$inst findITerm QN] getNet]
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "D" && [regexp {^(SDF|DFF)} [$master getName]]} {
+        return [$iterm getInst]
+      }
+      if {[regexp {^(INV|BUF)} [$master getName]] && $pin eq "A"} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Units, a synchronizer's stages as one. Its first stage is found by name,
+# the second by what the first one feeds.
 proc stitch_units {insts} {
-  set firsts {}
   set seconds {}
   set units {}
   foreach inst $insts {
-    set name [$inst getName]
-    if {[regsub {stage1_q} $name {stage2_q} partner]} {
-      dict set firsts $partner $inst
-    } elseif {[string match *stage2_q* $name]} {
-      dict set seconds $name $inst
-    } else {
+    if {[string match *stage1_q* [$inst getName]]} {
+      set second [fed_flop $inst]
+      if {$second eq "" || $second ni $insts} {
+        error "synchronizer stage [$inst getName] feeds no second stage in its domain"
+      }
+      lappend units [list $inst $second]
+      lappend seconds $second
+    }
+  }
+  foreach inst $insts {
+    if {![string match *stage1_q* [$inst getName]] && $inst ni $seconds} {
       lappend units [list $inst]
     }
-  }
-  dict for {partner first} $firsts {
-    if {![dict exists $seconds $partner]} {
-      error "synchronizer stage [$first getName] has no second stage in its domain"
-    }
-    lappend units [list $first [dict get $seconds $partner]]
-    dict unset seconds $partner
-  }
-  dict for {name second} $seconds {
-    lappend units [list $second]
   }
   return $units
 }

@@ -25,23 +25,24 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(FLOW_OVERRIDES)
 
 FLOW_RTL      = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
-FLOW_SETTINGS = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/mk/flow.mk
+FLOW_SETTINGS = $(FLOW_ROOT)/flow/config.mk
 FLOW_SDC      = $(FLOW_ROOT)/constraints/dpd_func.sdc $(FLOW_ROOT)/constraints/dpd_shift.sdc
 
-SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SETTINGS) $(FLOW_SDC)
-FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,scan_swap.tcl floorplan_geometry.tcl pins.tcl macros.tcl halos.tcl pdn.tcl check_grid.tcl)
+SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SETTINGS)
+FLOORPLAN_INPUTS = $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/flow/,scan_swap.tcl floorplan_geometry.tcl pins.tcl macros.tcl halos.tcl pdn.tcl check_grid.tcl)
 GPL_INPUTS       = $(FLOW_ROOT)/flow/scan_stitch.tcl
 DPL_INPUTS       = $(FLOW_ROOT)/flow/report_place.tcl
 
-# $(1) stage, $(2) stage before, $(3) inputs, $(4) targets of the stock flow
+# $(1) stage, $(2) stage before, $(3) inputs, $(4) targets of the stock flow,
+# $(5) a command to run first
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
-	@hash=$$( { cat $(FLOW_STAMPS)/$(2) 2>/dev/null; cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(3)); echo '$(FLOW_OVERRIDES)'; } | sha256sum | cut -d' ' -f1); \
+	@hash=$$( { cat $(FLOW_STAMPS)/$(2) 2>/dev/null; cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(3)); echo '$(FLOW_DONT_USE) $(FLOW_OVERRIDES)'; } | sha256sum | cut -d' ' -f1); \
 	if [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
 	  rm -f $(FLOW_STAMPS)/$(1) && \
-	  $(ORFS) $(4) && \
+	  $(if $(5),$(5) && )$(ORFS) $(4) && \
 	  echo $$hash > $(FLOW_STAMPS)/$(1); \
 	fi
 endef
@@ -49,11 +50,12 @@ endef
 .PHONY: synth floorplan place global-place ci-flow early check-floorplan check-floorplan-selftest
 
 synth:
-	$(call flow_stage,synth,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth do-synth-report)
+	$(call flow_stage,synth,,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-synth-report)
 	@grep -E " cells$$|Chip area" $(FLOW_REPORTS)/synth_stat.txt | head -2
 
+# The constraints do not change the netlist, so they enter at the floorplan.
 floorplan: synth
-	$(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-floorplan)
+	$(call flow_stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-1_synth do-floorplan,cp $(FLOW_ROOT)/constraints/dpd_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc)
 
 global-place: floorplan
 	$(call flow_stage,global-place,floorplan,$(GPL_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)

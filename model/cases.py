@@ -665,8 +665,8 @@ def run_registers():
         s.read(address, value & m.FIELD_MASKS.get(address, 0xFFFFFFFF))
     s.write(m.WEIGHT_BASE[0] + 8 * 3, 0x00800000, 0)
     s.read(m.WEIGHT_BASE[0] + 8 * 3, 0xFF800000)
-    s.write(m.WEIGHT_BASE[1] + 8 * 7 + 4, 0xFF7FFFFF, 0)
-    s.read(m.WEIGHT_BASE[1] + 8 * 7 + 4, 0x007FFFFF)
+    s.write(m.WEIGHT_BASE[1] + 8 * (m.K - 1) + 4, 0xFF7FFFFF, 0)
+    s.read(m.WEIGHT_BASE[1] + 8 * (m.K - 1) + 4, 0x007FFFFF)
 
     # error responses
     for address in (m.ID, m.CORE_STATUS, m.STATUS, m.WINDOW_COUNT, m.ACC_CYCLES_REG, m.SAMPLE_COUNT,
@@ -685,9 +685,10 @@ def run_registers():
     s.write(m.TBL_ADDR, (1 << 8) | (2 << 6) | 5, 0)
     s.write(m.TBL_DATA, 0x40000000, 1)
     s.read(m.TBL_ADDR, (1 << 8) | (2 << 6) | 5)
-    s.write(m.TBL_ADDR, (1 << 8) | (1 << 6) | 63, 0)
+    last_term = m.TAPS - 1
+    s.write(m.TBL_ADDR, (last_term << 8) | (1 << 6) | 63, 0)
     s.write(m.TBL_DATA, 0x12345678, 0)
-    s.read(m.TBL_ADDR, (1 << 8) | (1 << 6) | 0)
+    s.read(m.TBL_ADDR, (last_term << 8) | (1 << 6) | 0)
 
     # refused while the loop runs
     s.write(m.ALIGN, 16)
@@ -733,7 +734,7 @@ def run_saturation():
     s.wait(s.high + 1500)
     software_build(s, polynomial(2.0, -3.0, 1.5j, 0.5), polynomial(-2.0j, 4.0, 0, 0, 0, 0, 1.0))
     # overwrite parts of the built page by gain, each write one half of an own word
-    for table, term, first, count, value in ((0, 0, 0, 24, (32767, -32768)), (1, 1, 10, 24, (-32768, -32768)),
+    for table, term, first, count, value in ((0, 0, 0, 24, (32767, -32768)), (1, m.TAPS - 1, 10, 24, (-32768, -32768)),
                                              (2, 0, 0, 24, (-32768, 32767)), (3, 0, 5, 24, (32767, 32767))):
         s.write(m.TBL_ADDR, (term << 8) | (table << 6) | first, 0)
         for n in range(count):

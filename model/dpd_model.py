@@ -2,7 +2,7 @@ import bisect
 
 import numpy as np
 
-TAPS = 2
+TAPS = 1
 K = 3 * TAPS + 2
 ENTRIES = K * (K + 1) // 2 + K
 ACC_CYCLES = 512 * ENTRIES
@@ -17,7 +17,8 @@ LOCAL_SLOTS = 24
 # Timing budget of one update, in clk_smp cycles
 CAPTURE_DONE = 512 + 32 + 64
 SEARCH_DONE = 34000
-ACC_DONE = 45056 + 256
+ACC_SLOTS = 2 * 512 * ENTRIES
+ACC_DONE = ACC_SLOTS + 256
 SWAP_REQUEST = 16384
 NEXT_ARM = 64
 REQUEST_TO_E0 = 16
@@ -759,7 +760,7 @@ class Block:
         else:
             self._read(FB_GAIN_A, start, start + CAPTURE_DONE + ACC_DONE, stoppable=True)
             self._read(FB_GAIN_B, start, start + CAPTURE_DONE + ACC_DONE, stoppable=True)
-            self._schedule(Event("accumulated", done_low + 45056, start + CAPTURE_DONE + ACC_DONE,
+            self._schedule(Event("accumulated", done_low + ACC_SLOTS, start + CAPTURE_DONE + ACC_DONE,
                                  start=start, number=number, delay=self.loop_delay))
 
     def _event_search(self, event):

@@ -1,6 +1,6 @@
 // Two-branch digital predistorter with its learning loop, clocks and register file.
 module dpd #(
-  parameter int TAPS = 2
+  parameter int TAPS = 1
 ) (
   input  logic        clk_smp,
   input  logic        rst_n,

@@ -300,6 +300,26 @@ proc next_scan_input {net} {
   return ""
 }
 
+# The flop that a flop's output feeds, through inverters or buffers
+proc fed_flop {inst} {
+  set net [[$inst findITerm QN] getNet]
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "D" && [regexp {^(SDF|DFF)} [$master getName]]} {
+        return [$iterm getInst]
+      }
+      if {[regexp {^(INV|BUF)} [$master getName]] && $pin eq "A"} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 proc reaches_port {net port} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port} {
@@ -343,22 +363,22 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
       break
     }
     dict set scan_flops [$inst getName] 1
-    if {[string match *stage1_q* $last] && ![string equal [string map {stage1_q stage2_q} $last] [$inst getName]]} {
-      miss "chain $chain leaves synchronizer stage $last for [$inst getName]"
+    if {$last ne "" && [string match *stage1_q* [$last getName]] && [fed_flop $last] ne $inst} {
+      miss "chain $chain leaves synchronizer stage [$last getName] for [$inst getName]"
     }
     set domain [clock_domain $inst]
     if {$domain ni $domains} {
       lappend domains $domain
     }
-    set last [$inst getName]
+    set last $inst
     set net [[$inst findITerm QN] getNet]
     incr length
   }
   if {![reaches_port $net "scan_out\[$chain\]"]} {
     miss "chain $chain does not end on scan_out\[$chain\]"
   }
-  if {[string match *stage1_q* $last]} {
-    miss "chain $chain ends on synchronizer stage $last"
+  if {$last ne "" && [string match *stage1_q* [$last getName]]} {
+    miss "chain $chain ends on synchronizer stage [$last getName]"
   }
   if {[llength $domains] != 1} {
     miss "chain $chain has $length flops in domains [join $domains {, }]"

@@ -12,6 +12,7 @@ module dpd_tb;
   localparam longint PCLK_FIRST_RISE_PS = 3271;
   localparam longint START_RESET_PS = 30000;
   localparam int LATENCY_QUIET_SLOTS = 12;
+  localparam int INITIAL_RESET_EDGES = 4;
 
   // SCRIPT OPCODES
   localparam logic [7:0] OP_SEED = 8'h01;
@@ -89,7 +90,7 @@ module dpd_tb;
     .scan_out  (scan_out)
   );
 
-  // ARITHMETIC OF THE SPECIFICATION
+  // FIXED-POINT ARITHMETIC
   function automatic longint rnd(longint x, int s);
     if (s == 0)
       return x;
@@ -250,9 +251,9 @@ module dpd_tb;
   int swap_tail = 0;
 
   // SCOREBOARD STATE
-  bit sb_running = 0;
-  int sb_page = 0;
-  longint sb_count = 0;
+  bit scoreboard_running = 0;
+  int scoreboard_page = 0;
+  longint scoreboard_count = 0;
   longint tap1_i [2];
   longint tap1_q [2];
   longint tap2_i [2][2];
@@ -423,7 +424,7 @@ module dpd_tb;
       end else if (swap_epoch_queue[swap_head] > slot_epoch) begin
         break;
       end else if (swap_sample_queue[swap_head] == number) begin
-        sb_page = swap_target_queue[swap_head];
+        scoreboard_page = swap_target_queue[swap_head];
       end else if (swap_sample_queue[swap_head] < number) begin
         report($sformatf("SWAP for sample %0d came after that sample had passed (now at sample %0d)",
                          swap_sample_queue[swap_head], number));
@@ -443,7 +444,7 @@ module dpd_tb;
     expect_slot = in_slot[index];
     expect_sample = -1;
     if (!in_taking[index]) begin
-      sb_running = 1'b0;
+      scoreboard_running = 1'b0;
       clear_history();
       expect_a = '0;
       expect_b = '0;
@@ -451,23 +452,23 @@ module dpd_tb;
       return;
     end
 
-    if (!sb_running) begin
-      sb_running = 1'b1;
-      sb_page = 0;
-      sb_count = 0;
+    if (!scoreboard_running) begin
+      scoreboard_running = 1'b1;
+      scoreboard_page = 0;
+      scoreboard_count = 0;
       clear_history();
     end
 
     x_a = in_valid[index] ? in_a[index] : 24'h0;
     x_b = in_valid[index] ? in_b[index] : 24'h0;
     if (in_valid[index]) begin
-      take_swaps(in_epoch[index], sb_count);
-      expect_sample = sb_count;
-      sb_count++;
+      take_swaps(in_epoch[index], scoreboard_count);
+      expect_sample = scoreboard_count;
+      scoreboard_count++;
     end
-    expect_page = sb_page;
-    branch_output(0, x_a, x_b, sb_page, in_slot[index], expect_a);
-    branch_output(1, x_b, x_a, sb_page, in_slot[index], expect_b);
+    expect_page = scoreboard_page;
+    branch_output(0, x_a, x_b, scoreboard_page, in_slot[index], expect_a);
+    branch_output(1, x_b, x_a, scoreboard_page, in_slot[index], expect_b);
   endtask
 
   // EDGE BOOKKEEPING AND EXPECTATION
@@ -534,7 +535,9 @@ module dpd_tb;
       expect_a = '0;
       expect_b = '0;
     end
-    checking = 1'b1;
+    // From a random start an asynchronous reset already low at time 0 acts only on the first clock edges.
+    if (edge_count >= INITIAL_RESET_EDGES)
+      checking = 1'b1;
 
     -> slot_loaded;
   end
@@ -578,10 +581,15 @@ module dpd_tb;
   endfunction
 
   task automatic mismatch(string branch, logic [27:0] expected, logic [27:0] actual);
-    string cause;
-    cause = core_down ? " (core in reset)" : "";
-    report($sformatf("DAC %s mismatch at slot %0d, output of slot %0d sample %0d page state %0d%s: expected I %0d Q %0d, got I %0d Q %0d",
-                     branch, slot, expect_slot, expect_sample, expect_page, cause,
+    string source;
+    if (core_down)
+      source = "core in reset";
+    else if (expect_sample < 0)
+      source = $sformatf("output of slot %0d, no sample", expect_slot);
+    else
+      source = $sformatf("output of slot %0d, sample %0d, page state %0d", expect_slot, expect_sample, expect_page);
+    report($sformatf("DAC %s mismatch at slot %0d (%s): expected I %0d Q %0d, got I %0d Q %0d",
+                     branch, slot, source,
                      $signed(expected[27:14]), $signed(expected[13:0]), $signed(actual[27:14]), $signed(actual[13:0])));
   endtask
 
@@ -748,13 +756,6 @@ module dpd_tb;
     resets_requested++;
     renumber_pending = 1'b1;
     start_rst_n_pulse(phase_ps, low_slots);
-  endtask
-
-  // The pulse runs beside the script, so the command's arguments are copied before it starts.
-  task automatic start_apb_reset(int low_cycles, longint phase_ps);
-    fork
-      apb_reset(low_cycles, phase_ps);
-    join_none
   endtask
 
   task automatic apb_reset(int low_cycles, longint phase_ps);
@@ -1081,7 +1082,7 @@ module dpd_tb;
         OP_TABLE: command_table(word, int'(arg[0]), int'(arg[1]));
         OP_SWAP: command_swap(word, longint'(arg[0]), int'(arg[1]));
         OP_CORE_RESET: core_reset(int'(arg[0]), longint'(arg[1]));
-        OP_APB_RESET: start_apb_reset(int'(arg[0]), longint'(arg[1]));
+        OP_APB_RESET: apb_reset(int'(arg[0]), longint'(arg[1]));
         OP_WRITE_RESET: begin
           resets_requested++;
           renumber_pending = 1'b1;

@@ -79,6 +79,10 @@ module phase_tb;
   task automatic fail(input string text);
     failures++;
     $display("PHASE CHECK FAILED at %0t ps: %s", $realtime, text);
+    if (failures >= 20) begin
+      $display("PHASE FAIL: stopped after %0d failed checks", failures);
+      $fatal(1);
+    end
   endtask
 
   // CLOCKS
@@ -104,10 +108,10 @@ module phase_tb;
 
   // DIVIDER WATCH
   int edge_count = 0;
-  time smp_rise_time = 0;
-  time half_rise_time = 0;
-  time qtr_rise_time = 0;
-  time qtr_checked_time = 0;
+  realtime smp_rise_time = 0;
+  realtime half_rise_time = 0;
+  realtime qtr_rise_time = 0;
+  realtime qtr_checked_time = 0;
   int edges_since_rise = -1;
   int half_start_edge = -1;
   int qtr_start_edge = -1;
@@ -118,16 +122,16 @@ module phase_tb;
 
   always @(posedge clk_smp) begin
     edge_count++;
-    smp_rise_time = $time;
+    smp_rise_time = $realtime;
     if (edges_since_rise >= 0)
       edges_since_rise++;
   end
 
   always @(posedge clk_half)
-    half_rise_time = $time;
+    half_rise_time = $realtime;
 
   always @(posedge clk_qtr) begin
-    qtr_rise_time = $time;
+    qtr_rise_time = $realtime;
     qtr_rises++;
   end
 
@@ -404,6 +408,7 @@ module phase_tb;
         fail($sformatf("no swap landed in clk_qtr phase %0d", p));
     if (qtr_rises == 0)
       fail("clk_qtr never rose");
+    $display("%0d clk_qtr rising edges checked against clk_half", qtr_rises);
 
     if (failures == 0) begin
       $display("PHASE PASS");

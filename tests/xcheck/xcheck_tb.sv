@@ -69,8 +69,11 @@ module xcheck_tb;
 
   task automatic fail(input string text);
     failures++;
-    if (failures <= 10)
-      $display("XCHECK FAILED at %0t ps: %s", $realtime, text);
+    $display("XCHECK FAILED at %0t ps: %s", $realtime, text);
+    if (failures >= 10) begin
+      $display("XCHECK FAIL: stopped after %0d unknown outputs", failures);
+      $fatal(1);
+    end
   endtask
 
   // UNKNOWN MEMORIES
