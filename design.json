@@ -20,6 +20,7 @@
     "rtl/dpd_rf128x64.sv",
     "rtl/dpd_rf64x64.sv",
     "rtl/dpd_solver.sv",
+    "rtl/dpd_solver_branch.sv",
     "rtl/dpd_solver_divider.sv",
     "rtl/dpd_solver_lane.sv",
     "rtl/dpd_solver_program.sv",

@@ -55,8 +55,8 @@ value (run record *TAPS choice*). Every value lies above the planned 50,000
 cells, so ``TAPS`` is set to 1, the nearest. The planned size of the block is
 corrected to about 106,000 synthesized cells (about 17,800 um² of cells),
 because the two correlator lanes (about 13 multipliers each, recomputing the
-basis functions at one sample per cycle) and the solver's two 32 x 33-bit
-multipliers dominate, and neither depends on ``TAPS``.
+basis functions at one sample per cycle) and the solver's 32 x 33-bit
+multiplier and dividers dominate, and neither depends on ``TAPS``.
 
 Sample path
 -----------
@@ -261,7 +261,9 @@ lane's own output word, and the feedback word that serves both lanes.
 Solver
 ~~~~~~
 
-The solver is one unit in ``clk_qtr`` and treats both branches in lockstep.
+The solver is one unit in ``clk_qtr``. One arithmetic datapath serves both
+branches, which take alternate cycles, and the results do not depend on that
+order.
 For each branch it checks the window, factors the loaded covariance by a
 square-root-free Cholesky (LDL\ :sup:`H`) factorization, and solves for new
 weights. All arithmetic below is integer.

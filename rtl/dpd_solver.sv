@@ -110,7 +110,9 @@ module dpd_solver #(
 );
 
   localparam int ENTRIES   = K * (K + 1) / 2 + K;
-  localparam int STEP_BITS = (TAPS == 3) ? 4 : 2;
+  // Both branches share one datapath, so the update takes twice the program's cycles
+  // and the divider retires eight quotient bits a cycle above one tap to stay in budget.
+  localparam int STEP_BITS = (TAPS == 1) ? 1 : 8;
 
   localparam logic [3:0] S_IDLE   = 4'd0;
   localparam logic [3:0] S_SEARCH = 4'd1;
@@ -438,9 +440,11 @@ module dpd_solver #(
   assign start_build  = state == S_BUILD && step == 2'd0 && !stop;
 
   // WINDOW CHECKS AND ERROR COUNTS
-  logic pivot_check;
-  logic pivot_bad_a;
-  logic pivot_bad_b;
+  logic        pivot_check;
+  logic        pivot_bad;
+  logic        slot;                      // 0 while the datapath serves branch A, 1 for B
+  logic [63:0] cov_wdata_a;
+  logic [63:0] cov_wdata_b;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -455,16 +459,18 @@ module dpd_solver #(
     end else begin
       power_sample <= entry_write && entry_index == 7'd0;
       if (power_sample) begin
-        power_ok_a <= $signed({cov_a_wdata[63], cov_a_wdata[63:32]}) >= $signed({1'b0, power_min});
-        power_ok_b <= $signed({cov_b_wdata[63], cov_b_wdata[63:32]}) >= $signed({1'b0, power_min});
+        power_ok_a <= $signed({cov_wdata_a[63], cov_wdata_a[63:32]}) >= $signed({1'b0, power_min});
+        power_ok_b <= $signed({cov_wdata_b[63], cov_wdata_b[63:32]}) >= $signed({1'b0, power_min});
       end
 
       if (start_update) begin
         reject_a <= !power_ok_a;
         reject_b <= !power_ok_b;
       end else if (pivot_check) begin
-        reject_a <= reject_a || pivot_bad_a;
-        reject_b <= reject_b || pivot_bad_b;
+        if (slot)
+          reject_b <= reject_b || pivot_bad;
+        else
+          reject_a <= reject_a || pivot_bad;
       end
 
       if (state == S_UPDATE && step != 2'd0 && prog_done)
@@ -509,6 +515,17 @@ module dpd_solver #(
   logic       cov_ce;
   logic       cov_we;
   logic [6:0] cov_addr;
+  logic       prog_active;
+  logic       advance;
+
+  assign advance = !prog_active || slot;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      slot <= 1'b0;
+    else
+      slot <= prog_active && !slot;
+  end
 
   dpd_solver_program #(
     .TAPS      (TAPS),
@@ -518,6 +535,8 @@ module dpd_solver #(
     .clk          (clk),
     .rst          (rst),
     .abort        (stop),
+    .advance      (advance),
+    .active       (prog_active),
     .start_update (start_update),
     .start_build  (start_build),
     .done         (prog_done),
@@ -552,14 +571,93 @@ module dpd_solver #(
     .build_bin    (build_bin)
   );
 
-  assign cov_a_ce   = cov_ce;
-  assign cov_a_we   = cov_we;
-  assign cov_a_addr = cov_addr;
-  assign cov_b_ce   = cov_ce;
-  assign cov_b_we   = cov_we;
-  assign cov_b_addr = cov_addr;
+  // COVARIANCE MACRO PORTS
+  // A program cycle reads macro A in its second half and macro B one cycle later, so that
+  // each word reaches the datapath in its own branch's turn two program cycles on.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cov_a_ce <= 1'b0;
+      cov_a_we <= 1'b0;
+      cov_b_ce <= 1'b0;
+      cov_b_we <= 1'b0;
+    end else begin
+      cov_a_ce <= cov_ce && !slot;
+      cov_a_we <= cov_we && !slot;
+      cov_b_ce <= cov_a_ce;
+      cov_b_we <= cov_a_we;
+    end
+  end
 
-  // LANES
+  always_ff @(posedge clk) begin
+    cov_a_addr <= cov_addr;
+    cov_b_addr <= cov_a_addr;
+  end
+
+  assign cov_a_wdata = cov_wdata_a;
+  assign cov_b_wdata = cov_wdata_b;
+
+  // SHARED DATAPATH
+  logic [63:0] cov_rdata;
+  logic [23:0] wsel_re;
+  logic [23:0] wsel_im;
+  logic [23:0] wsel_re_a;
+  logic [23:0] wsel_im_a;
+  logic [23:0] wsel_re_b;
+  logic [23:0] wsel_im_b;
+  logic [31:0] v_re;
+  logic [31:0] v_im;
+  logic [31:0] d_value;
+  logic [63:0] quotient;
+  logic [63:0] z_value;
+  logic [63:0] wn_value;
+  logic [31:0] gain;
+  logic [23:0] weight_re;
+  logic [23:0] weight_im;
+
+  assign cov_rdata = slot ? cov_b_rdata : cov_a_rdata;
+  assign wsel_re   = slot ? wsel_re_b : wsel_re_a;
+  assign wsel_im   = slot ? wsel_im_b : wsel_im_a;
+
+  dpd_solver_lane #(
+    .STEP_BITS (STEP_BITS)
+  ) u_lane (
+    .clk_solve   (clk_solve),
+    .diag_load   (diag_load),
+    .pivot_floor (pivot_floor),
+    .mu          (mu),
+    .cov_rdata   (cov_rdata),
+    .wsel_re     (wsel_re),
+    .wsel_im     (wsel_im),
+    .ld_nb       (ld_nb),
+    .ld_op       (ld_op),
+    .op_dmode    (op_dmode),
+    .acc_mode    (acc_mode),
+    .ld_dreg_mem (ld_dreg_mem),
+    .ld_dreg_acc (ld_dreg_acc),
+    .mul_a_im    (mul_a_im),
+    .mul_b_sel   (mul_b_sel),
+    .c_val       (c_val),
+    .part_op     (part_op),
+    .acc_re_op   (acc_re_op),
+    .acc_im_op   (acc_im_op),
+    .div_load    (div_load),
+    .div_step    (div_step),
+    .div_z       (div_z),
+    .ld_opa_w    (ld_opa_w),
+    .ld_opb_w    (ld_opb_w),
+    .pivot_bad   (pivot_bad),
+    .v_re        (v_re),
+    .v_im        (v_im),
+    .d_value     (d_value),
+    .quotient    (quotient),
+    .z_value     (z_value),
+    .wn_value    (wn_value),
+    .gain        (gain),
+    .weight_re   (weight_re),
+    .weight_im   (weight_im)
+  );
+
+  // BRANCHES
   logic        sw_tbl_write_a;
   logic        sw_tbl_write_b;
   logic        sw_w_write_a;
@@ -570,43 +668,31 @@ module dpd_solver #(
   assign sw_w_write_a   = sw_accept && weight_mapped && !sw_addr[7];
   assign sw_w_write_b   = sw_accept && weight_mapped && sw_addr[7];
 
-  dpd_solver_lane #(
-    .TAPS      (TAPS),
-    .K         (K),
-    .STEP_BITS (STEP_BITS)
-  ) u_lane_a (
+  dpd_solver_branch #(
+    .TAPS (TAPS),
+    .K    (K)
+  ) u_branch_a (
     .clk          (clk),
-    .clk_solve    (clk_solve),
     .rst          (rst),
-    .diag_load    (diag_load),
-    .pivot_floor  (pivot_floor),
-    .mu           (mu),
-    .cov_rdata    (cov_a_rdata),
+    .turn         (!slot),
     .entry        (entry_a),
-    .cov_wdata    (cov_a_wdata),
-    .ld_nb        (ld_nb),
-    .ld_op        (ld_op),
-    .op_dmode     (op_dmode),
-    .acc_mode     (acc_mode),
-    .ld_dreg_mem  (ld_dreg_mem),
-    .ld_dreg_acc  (ld_dreg_acc),
-    .mul_a_im     (mul_a_im),
-    .mul_b_sel    (mul_b_sel),
-    .c_val        (c_val),
-    .part_op      (part_op),
-    .acc_re_op    (acc_re_op),
-    .acc_im_op    (acc_im_op),
     .wd_op        (wd_op),
-    .div_load     (div_load),
-    .div_step     (div_step),
-    .div_z        (div_z),
+    .v_re         (v_re),
+    .v_im         (v_im),
+    .d_value      (d_value),
+    .quotient     (quotient),
+    .z_value      (z_value),
+    .wn_value     (wn_value),
+    .cov_wdata    (cov_wdata_a),
     .wsel         (wsel),
-    .ld_opa_w     (ld_opa_w),
-    .ld_opb_w     (ld_opb_w),
     .w_update     (w_update),
     .accept       (!reject_a),
+    .weight_re    (weight_re),
+    .weight_im    (weight_im),
+    .wsel_re      (wsel_re_a),
+    .wsel_im      (wsel_im_a),
     .g_op         (g_op),
-    .pivot_bad    (pivot_bad_a),
+    .gain         (gain),
     .idle_page    (idle_page),
     .build_write  (build_write),
     .build_bin    (build_bin),
@@ -633,43 +719,31 @@ module dpd_solver #(
     .sw_w_rdata   (weight_rdata_a)
   );
 
-  dpd_solver_lane #(
-    .TAPS      (TAPS),
-    .K         (K),
-    .STEP_BITS (STEP_BITS)
-  ) u_lane_b (
+  dpd_solver_branch #(
+    .TAPS (TAPS),
+    .K    (K)
+  ) u_branch_b (
     .clk          (clk),
-    .clk_solve    (clk_solve),
     .rst          (rst),
-    .diag_load    (diag_load),
-    .pivot_floor  (pivot_floor),
-    .mu           (mu),
-    .cov_rdata    (cov_b_rdata),
+    .turn         (slot),
     .entry        (entry_b),
-    .cov_wdata    (cov_b_wdata),
-    .ld_nb        (ld_nb),
-    .ld_op        (ld_op),
-    .op_dmode     (op_dmode),
-    .acc_mode     (acc_mode),
-    .ld_dreg_mem  (ld_dreg_mem),
-    .ld_dreg_acc  (ld_dreg_acc),
-    .mul_a_im     (mul_a_im),
-    .mul_b_sel    (mul_b_sel),
-    .c_val        (c_val),
-    .part_op      (part_op),
-    .acc_re_op    (acc_re_op),
-    .acc_im_op    (acc_im_op),
     .wd_op        (wd_op),
-    .div_load     (div_load),
-    .div_step     (div_step),
-    .div_z        (div_z),
+    .v_re         (v_re),
+    .v_im         (v_im),
+    .d_value      (d_value),
+    .quotient     (quotient),
+    .z_value      (z_value),
+    .wn_value     (wn_value),
+    .cov_wdata    (cov_wdata_b),
     .wsel         (wsel),
-    .ld_opa_w     (ld_opa_w),
-    .ld_opb_w     (ld_opb_w),
     .w_update     (w_update),
     .accept       (!reject_b),
+    .weight_re    (weight_re),
+    .weight_im    (weight_im),
+    .wsel_re      (wsel_re_b),
+    .wsel_im      (wsel_im_b),
     .g_op         (g_op),
-    .pivot_bad    (pivot_bad_b),
+    .gain         (gain),
     .idle_page    (idle_page),
     .build_write  (build_write),
     .build_bin    (build_bin),

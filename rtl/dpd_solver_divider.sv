@@ -1,4 +1,4 @@
-// Sequential divider for one part of a solver quotient, sat(div(x * 2^s, d), 32).
+// Sequential divider for one part of a solver quotient, sat(div(x * 2^s, d), 32), shared by both branches in turn.
 module dpd_solver_divider #(
   parameter int STEP_BITS = 2
 ) (
@@ -11,10 +11,15 @@ module dpd_solver_divider #(
   output logic signed [31:0] quotient
 );
 
+  // Each register has a second stage that holds the other branch; the two swap every cycle.
   logic        negative;
   logic        overflow;
   logic [31:0] remainder;
   logic [31:0] bits;                      // dividend bits still to enter, then quotient bits
+  logic        negative_other;
+  logic        overflow_other;
+  logic [31:0] remainder_other;
+  logic [31:0] bits_other;
 
   logic [47:0] magnitude;
   logic [47:0] high;
@@ -53,14 +58,23 @@ module dpd_solver_divider #(
   end
 
   always_ff @(posedge clk) begin
+    negative  <= negative_other;
+    overflow  <= overflow_other;
+    remainder <= remainder_other;
+    bits      <= bits_other;
+
+    negative_other  <= negative;
+    overflow_other  <= overflow;
+    remainder_other <= remainder;
+    bits_other      <= bits;
     if (load) begin
-      negative  <= dividend[47];
-      overflow  <= high >= {16'b0, divisor};
-      remainder <= high[31:0];
-      bits      <= low;
+      negative_other  <= dividend[47];
+      overflow_other  <= high >= {16'b0, divisor};
+      remainder_other <= high[31:0];
+      bits_other      <= low;
     end else if (step) begin
-      remainder <= next_remainder;
-      bits      <= next_bits;
+      remainder_other <= next_remainder;
+      bits_other      <= next_bits;
     end
   end
 

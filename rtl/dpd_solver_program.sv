@@ -1,4 +1,4 @@
-// Factor, substitution and table build program of the solver, issuing one operation a cycle to both lanes.
+// Factor, substitution and table build program of the solver, issuing one operation every two cycles, once per branch.
 module dpd_solver_program #(
   parameter int TAPS      = 2,
   parameter int K         = 3 * TAPS + 2,
@@ -7,6 +7,8 @@ module dpd_solver_program #(
   input  logic       clk,
   input  logic       rst,
   input  logic       abort,
+  input  logic       advance,            // end of a program cycle
+  output logic       active,
   input  logic       start_update,
   input  logic       start_build,
   output logic       done,
@@ -96,7 +98,7 @@ module dpd_solver_program #(
   logic [3:0] col;                          // j
   logic [3:0] row;                          // i
   logic [3:0] term;                         // k
-  logic [4:0] sub;
+  logic [5:0] sub;
   logic [3:0] vcount;                       // v_k written so far
   logic       mode_v;
   logic       mode_conj;
@@ -163,7 +165,7 @@ module dpd_solver_program #(
 
   always_comb begin
     case (phase)
-      P_N, P_Z: fin_last = sub == 5'(DIV_STEPS + 1);
+      P_N, P_Z: fin_last = sub == 6'(DIV_STEPS + 1);
       default:  fin_last = 1'b1;
     endcase
   end
@@ -224,7 +226,7 @@ module dpd_solver_program #(
             end
             P_Z: begin
               mem_rd = 1'b1;
-              if (sub == 5'd0) begin
+              if (sub == 6'd0) begin
                 mem_addr   = 7'(T_BASE + 32'(row));
                 issue_init = 1'b1;
               end else begin
@@ -261,7 +263,7 @@ module dpd_solver_program #(
               pivot_check = 1'b1;
             end
             P_N, P_Z: begin
-              if (sub == 5'd0) begin
+              if (sub == 6'd0) begin
                 div_load = 1'b1;
                 if (phase == P_Z) begin
                   wd_op    = WD_Z;
@@ -407,6 +409,8 @@ module dpd_solver_program #(
       g_op = G_OWN0 + 3'(b_tap[6]);
   end
 
+  assign active = phase != P_IDLE;
+
   // SEQUENCE
   always_ff @(posedge clk) begin
     if (rst || abort) begin
@@ -415,7 +419,7 @@ module dpd_solver_program #(
       col           <= 4'd0;
       row           <= 4'd0;
       term          <= 4'd0;
-      sub           <= 5'd0;
+      sub           <= 6'd0;
       vcount        <= 4'd0;
       mode_v        <= 1'b0;
       mode_conj     <= 1'b0;
@@ -423,7 +427,7 @@ module dpd_solver_program #(
       bin_cycle     <= 4'd0;
       build_issuing <= 1'b0;
       done          <= 1'b0;
-    end else begin
+    end else if (advance) begin
       done <= 1'b0;
 
       if (mode_v && tag[6])
@@ -435,7 +439,7 @@ module dpd_solver_program #(
             phase     <= P_T;
             jstep     <= J_INIT;
             col       <= 4'd0;
-            sub       <= 5'd0;
+            sub       <= 6'd0;
             mode_v    <= 1'b0;
             mode_conj <= 1'b0;
           end else if (start_build) begin
@@ -443,7 +447,7 @@ module dpd_solver_program #(
             bin           <= 6'd0;
             bin_cycle     <= 4'd0;
             build_issuing <= 1'b1;
-            sub           <= 5'd0;
+            sub           <= 6'd0;
           end
         end
 
@@ -459,8 +463,8 @@ module dpd_solver_program #(
               build_issuing <= 1'b0;
           end else begin
             // the last table write leaves at stage 4; one free cycle follows it
-            sub <= sub + 5'd1;
-            if (sub == 5'd5) begin
+            sub <= sub + 6'd1;
+            if (sub == 6'd5) begin
               phase <= P_IDLE;
               done  <= 1'b1;
             end
@@ -470,28 +474,28 @@ module dpd_solver_program #(
         default: begin
           case (jstep)
             J_INIT: begin
-              if (phase == P_Z && sub == 5'd0) begin
-                sub <= 5'd1;
+              if (phase == P_Z && sub == 6'd0) begin
+                sub <= 6'd1;
               end else begin
-                sub   <= 5'd0;
+                sub   <= 6'd0;
                 term  <= first_term;
                 jstep <= has_terms ? J_TERM : J_WAIT;
               end
             end
             J_TERM: begin
-              sub <= sub + 5'd1;
+              sub <= sub + 6'd1;
               if (sub[1:0] == 2'd3) begin
                 term <= term + 4'd1;
                 if (last_term) begin
                   jstep <= J_WAIT;
-                  sub   <= 5'd0;
+                  sub   <= 6'd0;
                 end
               end
             end
             J_WAIT: begin
-              sub <= sub + 5'd1;
-              if (sub == 5'd5) begin
-                sub   <= 5'd0;
+              sub <= sub + 6'd1;
+              if (sub == 6'd5) begin
+                sub   <= 6'd0;
                 jstep <= (phase == P_V) ? J_INIT : J_FIN;
                 if (phase == P_V) begin
                   phase  <= P_T;
@@ -500,9 +504,9 @@ module dpd_solver_program #(
               end
             end
             default: begin
-              sub <= sub + 5'd1;
+              sub <= sub + 6'd1;
               if (job_end) begin
-                sub   <= 5'd0;
+                sub   <= 6'd0;
                 jstep <= J_INIT;
                 case (phase)
                   P_T: begin
@@ -556,7 +560,7 @@ module dpd_solver_program #(
       init_tag <= 2'd0;
       dreg_tag <= 2'd0;
       b_valid  <= 6'd0;
-    end else begin
+    end else if (advance) begin
       tag      <= {tag[8:1], issue_term};
       init_tag <= {init_tag[1], issue_init};
       dreg_tag <= {dreg_tag[1], issue_dreg};
@@ -565,15 +569,17 @@ module dpd_solver_program #(
   end
 
   always_ff @(posedge clk) begin
-    init_mode[1] <= issue_mode;
-    init_mode[2] <= init_mode[1];
-    b_cross[1]   <= issue_cross;
-    b_tap[1]     <= issue_tap_index;
-    b_bin[1]     <= bin;
-    for (int s = 2; s <= 6; s++) begin
-      b_cross[s] <= b_cross[s-1];
-      b_tap[s]   <= b_tap[s-1];
-      b_bin[s]   <= b_bin[s-1];
+    if (advance) begin
+      init_mode[1] <= issue_mode;
+      init_mode[2] <= init_mode[1];
+      b_cross[1]   <= issue_cross;
+      b_tap[1]     <= issue_tap_index;
+      b_bin[1]     <= bin;
+      for (int s = 2; s <= 6; s++) begin
+        b_cross[s] <= b_cross[s-1];
+        b_tap[s]   <= b_tap[s-1];
+        b_bin[s]   <= b_bin[s-1];
+      end
     end
   end
 
@@ -582,14 +588,14 @@ module dpd_solver_program #(
     if (rst) begin
       cov_ce <= 1'b0;
       cov_we <= 1'b0;
-    end else begin
+    end else if (advance) begin
       cov_ce <= mem_rd || mem_wr;
       cov_we <= mem_wr;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mem_rd || mem_wr)
+    if (advance && (mem_rd || mem_wr))
       cov_addr <= mem_addr;
   end
 
