@@ -447,6 +447,7 @@ def run_first_swap():
     s.write(m.CTRL, 1)
     s.wait(period_slot(1, 20000))
     s.read(m.STATUS)
+    s.read(m.SEARCH_PEAK)
     s.wait(period_slot(1, 65000) + 1024)
     check_loop(s, 1, 1)
     s.read(m.SWAP_SAMPLE, period_slot(1, 65000))
@@ -634,6 +635,7 @@ def run_gaps():
     block = s.block
     s.wait(int(period_slot(1, 65000) * 16 / 13) + 2048)
     check_loop(s, 1, 1)
+    s.read(m.SEARCH_PEAK)
     s.read(m.SWAP_SAMPLE, period_slot(1, 65000))
     s.write(m.CTRL, 0)
     settle(s)
