@@ -20,7 +20,11 @@ cases-check:
 test:
 	signoff run signoff/dpd.toml --only lock,design,bench,mutants
 
-ci: cases-check test ci-flow early check-floorplan-selftest phase phase-selftest xcheck xcheck-selftest
+# The flow stops after global placement in CI, so the floorplan checks read that database.
+ci: cases-check test phase phase-selftest xcheck xcheck-selftest
+	$(MAKE) ci-flow
+	$(MAKE) early
+	$(MAKE) check-floorplan-selftest FLOORPLAN_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 # FULL SIGN-OFF
 signoff:

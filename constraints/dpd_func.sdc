@@ -72,10 +72,15 @@ set_output_delay {*}$apb_clock -max 5000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # TEST PORTS
-# The scan ports carry data in shift mode only, where the shift constraints
-# time them.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The scan ports carry data in shift mode only. In functional mode they are
+# held to the sample clock, so that every scan input and output keeps a check.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$sample_clock -max 300 $scan_inputs
+set_input_delay {*}$sample_clock -min 0 $scan_inputs
+
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$sample_clock -max 300 $scan_outputs
+set_output_delay {*}$sample_clock -min 0 $scan_outputs
 
 # RESETS
 # rst_n and presetn are asynchronous. Each is bounded to its reset
@@ -94,3 +99,12 @@ set_max_delay 3333 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_qtr]
 set_max_delay 3333 -ignore_clock_latency -from [get_clocks clk_qtr] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk_qtr] -to [get_clocks pclk]
+
+# CORE STATE AND SCAN PORTS ON PCLK
+# The core reset state reaches the APB side only through its synchronizer,
+# and the pclk scan chain starts and ends on scan ports held to clk_smp.
+# These paths are bounded to one clk_smp period.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks pclk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_smp]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_smp]

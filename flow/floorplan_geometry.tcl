@@ -13,7 +13,9 @@ set core_top    [expr {[$core yMax] / double($dbu)}]
 set core_width  [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 
-set channel 15.0
+# Pin channels get a micron over the 15 um minimum, because snapping the
+# macros to the site grid can take up to a site off them.
+set channel 16.0
 set halo 2.0
 set east_strip 20.0
 

@@ -37,7 +37,7 @@ foreach clock {clk_smp clk_half clk_qtr pclk} {
   }
   puts [format "clock %s wns %s tns %.1f" $clock $worst $total]
 }
-puts "hold [format %.1f [sta::worst_slack_cmd min]]"
+puts [format "hold %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 foreach clock {clk_smp clk_half clk_qtr pclk} {
   report_checks -path_delay max -corner slow -path_group $clock -fields {fanout cap slew} -digits 1

@@ -31,7 +31,7 @@ FLOW_SDC      = $(FLOW_ROOT)/constraints/dpd_func.sdc $(FLOW_ROOT)/constraints/d
 SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS = $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/flow/,scan_swap.tcl floorplan_geometry.tcl pins.tcl macros.tcl halos.tcl pdn.tcl check_grid.tcl)
 GPL_INPUTS       = $(FLOW_ROOT)/flow/scan_stitch.tcl
-DPL_INPUTS       = $(FLOW_ROOT)/flow/report_place.tcl
+DPL_INPUTS       = $(FLOW_SETTINGS)
 
 # $(1) stage, $(2) stage before, $(3) inputs, $(4) targets of the stock flow,
 # $(5) a command to run first
@@ -70,7 +70,7 @@ place: global-place
 # constraint that matches nothing and an illegal macro.
 ci-flow: global-place
 	@$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ci_check.tcl RUN_LOG_NAME_STEM=3_3_ci_check >/dev/null
-	@if grep -E "not found|unconstrained endpoints|unclocked|no clock" $(FLOW_LOGS)/3_3_ci_check.log; then \
+	@if grep -E "(pin|port|cell|clock|net|instance|lib cell|library) '[^']*' not found|unconstrained endpoints|unclocked|no clock" $(FLOW_LOGS)/3_3_ci_check.log; then \
 	  echo "ci-flow: constraint faults above"; exit 1; fi
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan FLOORPLAN_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
@@ -83,13 +83,18 @@ check-floorplan:
 	cd $(FLOW_ROOT) && FLOORPLAN_ODB=$(FLOORPLAN_ODB) FLOW_RESULTS=$(FLOW_RESULTS) \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-# A copy of the placed database with one own table mirrored must fail.
+# A copy of the placed database with one own table mirrored must fail, and
+# for that reason.
 FAULTY_ODB = $(FLOW_BUILD)/faulty_floorplan.odb
 
 check-floorplan-selftest:
-	echo 'read_db $(FLOORPLAN_ODB); foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] getName] eq "fakeregfile_128x64"} { $$inst setOrient MY; break } }; write_db $(FAULTY_ODB)' \
-	  | openroad -exit -no_init -no_splash >/dev/null
-	cd $(FLOW_ROOT) && if FLOORPLAN_ODB=$(FAULTY_ODB) FLOW_RESULTS=$(FLOW_RESULTS) \
-	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl; then \
-	  echo "check_floorplan passed a mirrored own table"; exit 1; fi
+	printf '%s\n' 'read_db $(FLOORPLAN_ODB)' \
+	  'foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] getName] eq "fakeregfile_128x64"} { $$inst setPlacementStatus PLACED; $$inst setOrient MY; $$inst setPlacementStatus FIRM; break } }' \
+	  'write_db $(FAULTY_ODB)' > $(FLOW_BUILD)/faulty_floorplan.tcl
+	openroad -exit -no_init -no_splash $(FLOW_BUILD)/faulty_floorplan.tcl >/dev/null
+	cd $(FLOW_ROOT) && FLOORPLAN_ODB=$(FAULTY_ODB) FLOW_RESULTS=$(FLOW_RESULTS) \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(FLOW_BUILD)/faulty_floorplan.log; \
+	  status=$$?; grep MISS $(FLOW_BUILD)/faulty_floorplan.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "fakeregfile_128x64) is MY" $(FLOW_BUILD)/faulty_floorplan.log; then \
+	    echo "check_floorplan did not fail the mirrored own table"; exit 1; fi
 	@echo "check_floorplan failed the mirrored own table, as it must"

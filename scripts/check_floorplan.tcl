@@ -220,8 +220,11 @@ foreach inst $macros {
   }
 }
 
+# Global placement is not legal yet, so cells in halos count only after
+# detailed placement.
+set legalized [expr {![string match *3_3_place_gp* $::env(FLOORPLAN_ODB)]}]
 set intruders 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$legalized ? [$block getInsts] : {}}] {
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
     continue
   }
@@ -235,6 +238,8 @@ foreach inst [$block getInsts] {
 }
 if {$intruders} {
   miss "$intruders cells inside macro halos"
+} elseif {!$legalized} {
+  puts "note: cells in macro halos are not judged before detailed placement"
 }
 if {$misses == 0} {
   pass "8 macros legal, oriented, with channels and halos"

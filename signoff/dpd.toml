@@ -16,6 +16,34 @@ sdc = ["constraints/dpd_func.sdc"]
 name = "shift"
 sdc = ["constraints/dpd_shift.sdc"]
 
+# TEST PORT BUDGETS
+# Scan ports are held to the sample clock in functional mode. In shift mode
+# the tester drives and samples every port within 30% of the 10 ns period.
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+against = "mean"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.3]
+against = "mean"
+
+[[timing.port]]
+name = ["tx_a_data*", "tx_b_data*", "tx_valid", "fb_a_data*", "fb_b_data*", "psel", "penable", "pwrite", "paddr*", "pwdata*", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+against = "mean"
+
+[[timing.port]]
+name = ["dac_a_data*", "dac_b_data*", "prdata*", "pready", "pslverr", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+against = "mean"
+
 # MACROS
 
 [[macro]]
@@ -74,6 +102,8 @@ reason = "scan flops replace the plain flops at the floorplan and the chains are
 
 # POWER
 
+# The chip grid's bumps, about 50 um apart for each rail, meet the block's
+# M9 straps at these points.
 [power]
-sources.VDD = [["M9", 0.0, 0.0]]
-sources.VSS = [["M9", 0.0, 0.0]]
+sources.VDD = [["M9", 27.752, 30.0], ["M9", 70.952, 30.0], ["M9", 114.152, 30.0], ["M9", 157.352, 30.0], ["M9", 27.752, 80.0], ["M9", 70.952, 80.0], ["M9", 114.152, 80.0], ["M9", 157.352, 80.0], ["M9", 27.752, 130.0], ["M9", 70.952, 130.0], ["M9", 114.152, 130.0], ["M9", 157.352, 130.0]]
+sources.VSS = [["M9", 4.052, 30.0], ["M9", 47.252, 30.0], ["M9", 90.452, 30.0], ["M9", 133.652, 30.0], ["M9", 176.852, 30.0], ["M9", 4.052, 80.0], ["M9", 47.252, 80.0], ["M9", 90.452, 80.0], ["M9", 133.652, 80.0], ["M9", 176.852, 80.0], ["M9", 4.052, 130.0], ["M9", 47.252, 130.0], ["M9", 90.452, 130.0], ["M9", 133.652, 130.0], ["M9", 176.852, 130.0]]
