@@ -24,25 +24,21 @@ sdc = ["constraints/dpd_shift.sdc"]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.3]
-against = "mean"
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.3]
-against = "mean"
 
 [[timing.port]]
 name = ["tx_a_data*", "tx_b_data*", "tx_valid", "fb_a_data*", "fb_b_data*", "psel", "penable", "pwrite", "paddr*", "pwdata*", "scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-against = "mean"
 
 [[timing.port]]
 name = ["dac_a_data*", "dac_b_data*", "prdata*", "pready", "pslverr", "scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 3.0]
-against = "mean"
 
 # MACROS
 
