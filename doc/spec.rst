@@ -405,7 +405,9 @@ rising ``wclk`` with ``wen_in`` high. A read of a word on the same instant as
 a write of that word returns the old value in the unmasked bits and unknown
 values in the masked bits. The design never uses bits that a concurrent write
 can disturb: own-table writes go to the idle page, whose words are never
-read, and cross-table writes mask the idle half, which is never selected.
+used, and cross-table writes mask the idle half, which is never selected. In
+bypass the sample path still reads page 0, which is then the idle page, and
+the bypass forcing discards what it reads.
 
 Clocks, resets and modes
 ------------------------
@@ -557,14 +559,16 @@ Floorplan
 
 The outline is a 1.2:1 rectangle at 54% starting utilization, counting
 cells and macros over the core at the floorplan. The macros total 4,561 um².
-The core size follows from the first synthesis and is recorded in the run
-records.
+With the synthesized cell area of the chosen size (about 12,100 um² after
+placement) the core is about 194 by 161 um (run record *Placement of the
+restructured RTL*).
 
 * The north band holds the two sample lanes, branch A above branch B. Each
   lane runs from its tx port registers on the west edge to its DAC port
   registers on the east edge. The band is 72 um deep over the table block and
-  at most 58 um deep over the capture block, because the capture macros are
-  84 um tall.
+  steps down over the capture block, because the capture macros are 84 um
+  tall. On the 161 um core the band over the capture block is about 75 um
+  deep.
 * The four table macros form a 2 by 2 block at about 20% of the width
   (x of about 35 um), wholly west of the capture block's halo. The own tables
   are the west column (R0, pins facing west toward the squarers and address

@@ -26,7 +26,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ABC_CLOCK_PERIOD_IN_PS = 833
 export SYNTH_HDL_FRONTEND = slang
 export ASAP7_USE_VT       = LVT RVT SLVT
-export SYNTH_ARGS         = -noabc
+# Booth multipliers: the correlator's basis stage met clk_half with them
+# (run record *Booth multipliers and the split e8 sum*).
+export SYNTH_ARGS         = -noabc -booth
 export ABC_AREA           = 0
 
 # The stock full-adder map gives slow carry chains at 1.2 GHz.

@@ -217,13 +217,19 @@ module dpd_datapath #(
   end
 
   // E8 SUM
-
-  logic signed [SUM_WIDTH-1:0] sum_i_e8;
-  logic signed [SUM_WIDTH-1:0] sum_q_e8;
+  // The sum is split at the rounding point: the low 12 bits of every term
+  // and the rounding half go into a short carry, and the high parts add in
+  // parallel. e9 then adds the carry, so no stage carries across 30 bits.
+  logic signed [ROUND_WIDTH-1:0] high_i_e8;
+  logic signed [ROUND_WIDTH-1:0] high_q_e8;
+  logic        [2:0]             carry_i_e8;
+  logic        [2:0]             carry_q_e8;
 
   always_ff @(posedge clk) begin
-    sum_i_e8 <= SUM_WIDTH'(tap0_i) + SUM_WIDTH'(tap1_i) + SUM_WIDTH'(tap2_i) + SUM_WIDTH'(cross_i);
-    sum_q_e8 <= SUM_WIDTH'(tap0_q) + SUM_WIDTH'(tap1_q) + SUM_WIDTH'(tap2_q) + SUM_WIDTH'(cross_q);
+    high_i_e8 <= ROUND_WIDTH'(tap0_i >>> 12) + ROUND_WIDTH'(tap1_i >>> 12) + ROUND_WIDTH'(tap2_i >>> 12) + ROUND_WIDTH'(cross_i >>> 12);
+    high_q_e8 <= ROUND_WIDTH'(tap0_q >>> 12) + ROUND_WIDTH'(tap1_q >>> 12) + ROUND_WIDTH'(tap2_q >>> 12) + ROUND_WIDTH'(cross_q >>> 12);
+    carry_i_e8 <= low_carry(tap0_i[11:0], tap1_i[11:0], tap2_i[11:0], cross_i[11:0]);
+    carry_q_e8 <= low_carry(tap0_q[11:0], tap1_q[11:0], tap2_q[11:0], cross_q[11:0]);
   end
 
   // E9 ROUND AND SATURATE
@@ -233,8 +239,8 @@ module dpd_datapath #(
   logic        [13:0]            y_i_e9;
   logic        [13:0]            y_q_e9;
 
-  assign rounded_i = ROUND_WIDTH'((sum_i_e8 + SUM_WIDTH'(2048)) >>> 12);
-  assign rounded_q = ROUND_WIDTH'((sum_q_e8 + SUM_WIDTH'(2048)) >>> 12);
+  assign rounded_i = high_i_e8 + ROUND_WIDTH'(carry_i_e8);
+  assign rounded_q = high_q_e8 + ROUND_WIDTH'(carry_q_e8);
 
   always_ff @(posedge clk) begin
     y_i_e9 <= saturate(rounded_i);
@@ -278,6 +284,11 @@ module dpd_datapath #(
 
   function automatic logic [11:0] low_square(input logic [5:0] low);
     low_square = 12'(low) * 12'(low);
+  endfunction
+
+  // Carry of the low parts and the rounding half into bit 12
+  function automatic logic [2:0] low_carry(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c, input logic [11:0] d);
+    low_carry = 3'((15'(a) + 15'(b) + 15'(c) + 15'(d) + 15'(2048)) >> 12);
   endfunction
 
   function automatic logic [13:0] saturate(input logic signed [ROUND_WIDTH-1:0] value);
