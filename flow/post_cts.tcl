@@ -6,7 +6,8 @@
 #    root instead of from a leaf.
 # 3. Delay buffers at the tree roots match the mean insertion delay of the
 #    three sample-side clocks (clock_balance.tcl).
-# 4. The scan enable and the test mode nets get their buffers.
+# 4. Every signal port gets its buffer; the scan enable and the test mode
+#    nets get their repair.
 # 5. The port budgets count from the tree's mean arrival, so the
 #    constraints are read again before timing repair.
 set block [ord::get_db_block]
@@ -192,6 +193,57 @@ detailed_placement
 estimate_parasitics -placement
 port_root_driver pclk 0.0 2.0
 
+# Port buffers: every signal port meets one buffer and nothing else. The
+# floorplan step buffers the ports, but the scan stitching moved scan_out[0],
+# [1], [10] and [15] from their tie cell straight onto the chain's last flop,
+# and scan_en is held by case analysis, which the port buffering skips (run
+# route_d). insert_buffer stopped with signal 11 on these nets in a trial, so
+# the buffers go in through the database: an input's port moves onto a new
+# net that feeds the buffer, an output's port onto a new net that the buffer
+# drives.
+proc port_is_buffered {bterm} {
+  set iterms [[$bterm getNet] getITerms]
+  return [expr {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
+}
+set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set buffered_ports {}
+foreach bterm [$block getBTerms] {
+  # An input that the design does not read (paddr[1:0], penable) meets no
+  # logic and keeps no buffer.
+  if {[$bterm getSigType] ne "SIGNAL" || [port_is_buffered $bterm] || [llength [[$bterm getNet] getITerms]] == 0} {
+    continue
+  }
+  set port [$bterm getName]
+  set net [$bterm getNet]
+  set port_net [odb::dbNet_create $block "${port}_port"]
+  set buffer [odb::dbInst_create $block $port_buffer_master "portbuf_$port"]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  # At the pin, pulled inside the core; the legalizer takes it to a site.
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend buffered_ports $port
+}
+puts "post_cts: port buffers added on [llength $buffered_ports] ports: $buffered_ports"
+detailed_placement
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && ![port_is_buffered $bterm] && [llength [[$bterm getNet] getITerms]] > 0} {
+    error "post_cts: port [$bterm getName] still meets logic with no buffer"
+  }
+}
+estimate_parasitics -placement
+
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
@@ -204,9 +256,12 @@ source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 # The functional constraints hold scan_en and test_mode at 0, and the design
 # repair skips a constant net. That left one net of 8,655 scan flops, and
 # the test_mode nets to the bypass muxes at 0.65 ns of slew (run route_d).
-# They are repaired with the constants lifted.
+# They are repaired with the constants lifted. The repair aims 10% under
+# the slew limit: route_d had about 35 data pins at 0.336 ns against 0.32 at
+# sign-off, repaired at the slow corner with placement parasitics.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+set ::env(SLEW_MARGIN) 10
 repair_design_helper
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement

@@ -30,15 +30,16 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 FLOW_RTL      = $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_SETTINGS = $(FLOW_ROOT)/flow/config.mk
-# The flow reads the functional constraints only; shift mode is timed at
-# sign-off.
+# The flow reads the functional constraints; the shift constraints enter
+# for the shift-mode hold repair after the tree step.
 FLOW_SDC      = $(FLOW_ROOT)/constraints/dpd_func.sdc
 
 SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS = $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/flow/,scan_swap.tcl floorplan_geometry.tcl pins.tcl macros.tcl halos.tcl pdn.tcl check_grid.tcl)
 GPL_INPUTS       = $(FLOW_ROOT)/flow/scan_stitch.tcl
 DPL_INPUTS       = $(FLOW_SETTINGS)
-CTS_INPUTS       = $(addprefix $(FLOW_ROOT)/flow/,design.mk cts.mk pre_cts.tcl post_cts.tcl clock_balance.tcl)
+CTS_INPUTS       = $(addprefix $(FLOW_ROOT)/flow/,design.mk cts.mk pre_cts.tcl post_cts.tcl clock_balance.tcl shift_hold.tcl) \
+                   $(FLOW_ROOT)/constraints/dpd_shift.sdc
 GRT_INPUTS       = $(FLOW_ROOT)/flow/route.mk
 ROUTE_INPUTS     = $(FLOW_ROOT)/flow/route.mk
 FINISH_INPUTS    = $(FLOW_ROOT)/flow/final_report_rc.tcl
@@ -75,8 +76,10 @@ place: global-place
 	@$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_6_report_place >/dev/null
 	@grep -E "^(cells|clock|hold) " $(FLOW_LOGS)/3_6_report_place.log
 
+# The tree step repairs functional timing; flow/shift_hold.tcl then repairs
+# the shift-mode hold misses on its database.
 cts: place
-	$(call flow_stage,cts,place,$(CTS_INPUTS),do-4_1_cts do-4_cts)
+	$(call flow_stage,cts,place,$(CTS_INPUTS),do-4_1_cts run do-4_cts RUN_SCRIPT=$(FLOW_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold)
 
 global-route: cts
 	$(call flow_stage,global-route,cts,$(GRT_INPUTS),do-5_1_grt)
