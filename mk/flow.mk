@@ -38,14 +38,14 @@ SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS = $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/flow/,scan_swap.tcl floorplan_geometry.tcl pins.tcl macros.tcl halos.tcl pdn.tcl check_grid.tcl)
 GPL_INPUTS       = $(FLOW_ROOT)/flow/scan_stitch.tcl
 DPL_INPUTS       = $(FLOW_SETTINGS)
-CTS_INPUTS       = $(addprefix $(FLOW_ROOT)/flow/,design.mk cts.mk pre_cts.tcl post_cts.tcl clock_balance.tcl shift_hold.tcl) \
+CTS_INPUTS       = $(addprefix $(FLOW_ROOT)/flow/,design.mk cts.mk pre_cts.tcl post_cts.tcl clock_balance.tcl shift_hold.tcl cts_setup.tcl) \
                    $(FLOW_ROOT)/constraints/dpd_shift.sdc
 GRT_INPUTS       = $(FLOW_ROOT)/flow/route.mk
 ROUTE_INPUTS     = $(FLOW_ROOT)/flow/route.mk
 FINISH_INPUTS    = $(FLOW_ROOT)/flow/final_report_rc.tcl
 
 # $(1) stage, $(2) stage before, $(3) inputs, $(4) targets of the stock flow,
-# $(5) a command to run first
+# $(5) a command to run first, $(6) a command to run after the targets
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$( { cat $(FLOW_STAMPS)/$(2) 2>/dev/null; cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(3)); echo '$(call stage_dont_use,$(1)) $(FLOW_OVERRIDES)'; } | sha256sum | cut -d' ' -f1); \
@@ -54,6 +54,7 @@ define flow_stage
 	else \
 	  rm -f $(FLOW_STAMPS)/$(1) && \
 	  $(if $(5),$(5) && )$(ORFS) DONT_USE_CELLS='$(call stage_dont_use,$(1))' $(4) && \
+	  $(if $(6),$(6) && )\
 	  echo $$hash > $(FLOW_STAMPS)/$(1); \
 	fi
 endef
@@ -77,9 +78,10 @@ place: global-place
 	@grep -E "^(cells|clock|hold) " $(FLOW_LOGS)/3_6_report_place.log
 
 # The tree step repairs functional timing; flow/shift_hold.tcl then repairs
-# the shift-mode hold misses on its database.
+# the shift-mode hold misses on its database, and flow/cts_setup.tcl the
+# functional setup misses that those repairs made.
 cts: place
-	$(call flow_stage,cts,place,$(CTS_INPUTS),do-4_1_cts run do-4_cts RUN_SCRIPT=$(FLOW_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold)
+	$(call flow_stage,cts,place,$(CTS_INPUTS),do-4_1_cts run RUN_SCRIPT=$(FLOW_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold,,$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run do-4_cts RUN_SCRIPT=$(FLOW_ROOT)/flow/cts_setup.tcl RUN_LOG_NAME_STEM=4_3_cts_setup)
 
 global-route: cts
 	$(call flow_stage,global-route,cts,$(GRT_INPUTS),do-5_1_grt)
