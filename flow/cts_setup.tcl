@@ -61,4 +61,23 @@ if {[llength $names] > 0} {
 }
 check_placement
 cts_setup_report "after repair"
+
+# The test nets get their design repair here, with the constants lifted as
+# in the tree hook: the hook's repair left the scan enable's 8,705 loads on
+# its port buffer, which it had added through the database and which the
+# repair did not see (route_h: 44 ns of slew, and the antenna check of the
+# global route did not end in 25 minutes on that net).
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+set ::env(SLEW_MARGIN) 10
+repair_design_helper
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_placement
+estimate_parasitics -placement
+set scan_en_loads [llength [[[ord::get_db_block] findNet scan_en] getITerms]]
+puts "cts_setup: the scan_en net has [expr {$scan_en_loads - 1}] loads after the repair"
+if {$scan_en_loads > 200} {
+  error "cts_setup: the scan_en net still has $scan_en_loads pins"
+}
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
