@@ -34,8 +34,8 @@ carry-save e1 cross term (aebaad2) and the registered alignment mask
 qtr domain's own copy of the core reset (67b063a), for the setup miss of
 74.4 ps on the core reset tree. It passes the bench, coverage, mutants, phase
 and four-state simulations (`signoff --only lock,design,bench,coverage,mutants`,
-run `sig-rtlfix`); it has not been through the flow to a routed block yet
-(run `route_g` started from it).
+runs `sig-rtlfix` and `sig-h-rtl`), and run `route_h` took it through the
+tree step and global route (record `runs/route_h.rst`).
 
 Closed:
 
@@ -56,14 +56,19 @@ Closed:
   shift simulation passed all 16 chains (8,703 flops) and the SLVT share is
   10.4%.
 
-Open (each stands in `signoff/pending` with its figure). Commit f4f8171
-adds M7 straps to the power grid and a driver on the `pclk` port net and
-repairs the `test_mode` nets, and commit 67b063a gives the qtr domain its
-own core reset register. Run `route_g` of those commits (with the pclk
-repeaters of 3a20b8e and the table-column fix of c6a59a5) passed the early
-sign-off run and the floorplan and scan target check at global placement,
-but had not reached routing when this README was written, so the figures
-below are still those of `route_d`:
+Open (each stands in `signoff/pending` with its figure). Run `route_h`
+(record `runs/route_h.rst`) took the RTL of 67b063a with the grid straps
+and pclk driver of f4f8171, the pclk repeaters of 3a20b8e, the table columns
+of c6a59a5 and a tree step that now also repairs shift-mode hold
+(`flow/shift_hold.tcl`, 07d8b48: -64.7 ps and 753 misses to +6.0 ps and
+none, placement parasitics), buffers every port (07d8b48, 6306eb8) and
+repairs functional setup after the shift repair (`flow/cts_setup.tcl`,
+b06468e). Its global route has no overflow and no antenna violation; with
+global-route parasitics its functional setup at SS is -43.8 ps on
+`clk_smp` (the swap counter), -50.4 ps on `clk_half` and -68.0 ps on
+`clk_qtr` (scan inputs of chain registers; the path was not traced), TNS
+-4.4 ns. Detailed routing of `route_h` was still running when this README
+was written, so the sign-off figures below are still those of `route_d`:
 
 * Setup at SS in func: -74.4 ps on `clk_qtr`, from the core reset register
   through its buffer tree in one `clk_smp` period; -63.1 ps on `clk_smp`,
