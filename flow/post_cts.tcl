@@ -198,9 +198,11 @@ port_root_driver pclk 0.0 2.0
 # [1], [10] and [15] from their tie cell straight onto the chain's last flop,
 # and scan_en is held by case analysis, which the port buffering skips (run
 # route_d). insert_buffer stopped with signal 11 on these nets in a trial, so
-# the buffers go in through the database: an input's port moves onto a new
-# net that feeds the buffer, an output's port onto a new net that the buffer
-# drives.
+# the buffers go in through the database. The port keeps its net and name,
+# and the logic moves onto a new net behind the buffer. (Run route_h moved
+# the ports instead, which left internal nets named like port bits, such as
+# scan_out[1]; a netlist reader joins such a net to the port, and the final
+# netlist showed loops through scan_out and broken chains.)
 proc port_is_buffered {bterm} {
   set iterms [[$bterm getNet] getITerms]
   return [expr {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
@@ -214,17 +216,20 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set port [$bterm getName]
+  set plain [string map {[ _ ] {}} $port]
   set net [$bterm getNet]
-  set port_net [odb::dbNet_create $block "${port}_port"]
-  set buffer [odb::dbInst_create $block $port_buffer_master "portbuf_$port"]
-  $bterm disconnect
-  $bterm connect $port_net
+  set logic_net [odb::dbNet_create $block "portbuf_${plain}_net"]
+  set buffer [odb::dbInst_create $block $port_buffer_master "portbuf_$plain"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $logic_net
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $logic_net
+  } else {
+    [$buffer findITerm A] connect $logic_net
+    [$buffer findITerm Y] connect $net
   }
   # At the pin, pulled inside the core; the legalizer takes it to a site.
   set box [[lindex [$bterm getBPins] 0] getBBox]

@@ -89,8 +89,15 @@ and the functional constraints at SS (``report_checks``, own session)::
     tns max -4435.4
 
 The ``clk_qtr`` misses are on scan inputs, where the chain hop is timed in
-functional mode too; the path was not traced further. Detailed routing
-started from this database.
+functional mode too; the path was not traced further.
+
+Detailed routing, fill and GDS
+------------------------------
+
+Detailed routing took 1 h 51 min on 10 threads (peak 30.7 GB) and ended at
+0 violations (30,559 after the first pass, 4,842, 3,977, then 5 and 0);
+filler, density fill, the final report and the GDS merge took 11 minutes.
+The SLVT share script counts 10,091 of 97,466 cells, 10.4% (limit 35%).
 
 Insertion delay
 ---------------
