@@ -136,3 +136,84 @@ endpoints at -6.1 ps, which it reported exactly as sign-off had), then
 ``detailed_route`` in the same session. The detailed router reworked the
 whole block and stood at 1,084,743 violations at 30% of its first pass
 with 34 GB in use, so it was stopped; the script is not in the flow.
+
+Sign-off
+--------
+
+Time allowed no whole run before this record was written. Three partial
+runs of the sign-off command judged ``route_h`` (each says SIGNOFF PARTIAL
+or FAIL, none is a sign-off)::
+
+    signoff run signoff/dpd.toml --only lock,design,bench,coverage,mutants,size -D flow=flow-h --out build/sig-h-rtl -j 4
+    signoff run signoff/dpd.toml -D flow=flow-h --out build/signoff-h -j 11 --only gatesim,equiv,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals,lock
+    signoff run signoff/dpd.toml -D flow=flow-h --out build/signoff-h-rtl -j 1 --only rtl
+
+The first (RTL of 67b063a, synthesized netlist of this run) passed lock,
+size, design, coverage, bench (16 items) and mutants (the three known
+survivors). Excerpt of the second and third::
+
+    PASS  placement, grid, crossings, macros, corners, lvs
+    FAIL  structure    4 of 7 items passed
+            fail loop: 11 combinational loops ... (portbuf_scan_out[1]) ...
+            fail drivers: 22 nets with drivers that can fight ...: scan_en, scan_in[0] ...
+    FAIL  equiv        4 of 7 items passed
+            fail registers: 126 of 8714 registers' next states differ from the synthesised netlist
+    FAIL  rtl          4 of 7 items passed
+    FAIL  parasitics   0 of 3 items passed (50 of 97426 loaded nets)
+    FAIL  electrical   13 of 15 items passed
+            fail pending/slew/*: nothing fails under the pending row ...: remove the row
+            fail pending/port_buffers: nothing fails under the pending row ...: remove the row
+    FAIL  slack        39 of 48 items passed
+    ERROR power, ir    the workload test=workload fails on the final netlist
+
+Cause of the netlist failures: the tree hook buffered each port by moving
+the port onto a new net (``scan_out[1]_port``) and leaving the logic on the
+old one, which kept the port's name (``scan_out[1]``, ``scan_en``,
+``test_mode``, 22 nets in all). The database is connected as intended, but
+a netlist reader joins a net named like a port bit to the port, so the
+final netlist read by the command has loops through the ``scan_out``
+buffers, fighting drivers on the scan inputs, registers whose next state
+differs, and a workload that fails on the DAC outputs; the floorplan and
+scan target check on the final database also found every chain broken at
+its ports. Commit e198cd3 keeps each port on its own net and moves the
+logic behind the buffer instead; it was checked on this run's placed
+database by the database alone and has not been through a tree step.
+
+The checks that read the layout and the timing graph are not touched by the
+names, and give the first figures of the new tree step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route_h
+     - route_d
+   * - setup, func, SS
+     - -24.6 ps, 16 endpoints, ``u_apb.swap_offset`` to
+       ``u_swap.swap_count[31]``
+     - -74.4 ps (core reset tree)
+   * - hold, func, SS / TT / FF
+     - -36.6 / -33.6 / -30.6 ps, ``scan_in[15]`` to
+       ``u_apb.hold_address[8]`` SI, on a renamed port net
+     - FF -6.1 ps
+   * - hold, shift, SS / TT / FF
+     - -58.8 / -43.6 / -35.0 ps, 48 / 53 / 74 endpoints,
+       ``fb_a_data[11]`` to ``u_capture.fb_a_q[11]``
+     - -42.4 / -50.6 / -59.6 ps, 111 / 159 / 365 endpoints
+   * - output hold, shift, TT / FF
+     - -13.3 / -27.9 ps on ``prdata[20]``; SS met
+     - -16.1 / -29.9 / -37.5 ps
+   * - slew, port buffers
+     - pass
+     - 0.762 ns at the APB clock mux; 5 ports
+   * - clock report, SS (own script)
+     - insertion 501.4 / 507.4 / 505.4 ps, skew at most 42.4 ps, crossing
+       pairs within 20.2 ps (19.8 at FF)
+     - 515.3 / 518.0 / 512.4 ps, 56.9 ps, 35.1 (40.6 at FF)
+   * - SLVT share (own script)
+     - 10.4%
+     - 10.4%
+
+The shift-mode hold misses left are the port paths whose hold buffers the
+functional setup repair took out again; the APB-to-solver and scan paths
+of ``route_d`` no longer miss.

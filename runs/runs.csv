@@ -9,4 +9,4 @@ place_c,detailed placement,87110,11834,-73.7,-1614.3,-12.0,,,ideal clocks; commi
 place_d,detailed placement,87316,11873,-46.4,-771.7,-10.8,,,ideal clocks; commit 2f87111 (registered alignment mask); clk_smp -46.4 clk_half -19.2 clk_qtr -20.0; tree step built and routed as route_d
 route_d,routed and GDS; whole sign-off,98727,13021,-74.4,-5950.0,-59.6,0,0,"frozen RTL 2f87111, flow scripts 1cce5c0; sign-off run (config 8fc7f28) at SS: clk_qtr -74.4 clk_smp -63.1 clk_half -5.1; hold func FF -6.1, shift FF -59.6 (TNS -7599.4); IR 10.3%/10.8%; DRC 92 M7.W.2; detailed route 0 violations in 2 h 05 min; 8760 hold buffers"
 route_g,global placement (stopped in the tree step; continued as route_h),88672,,,,,,,"commits 67b063a (qtr reset copy), f4f8171 (M7 grid straps, pclk driver, test_mode repair), 3a20b8e (pclk repeaters), c6a59a5 (table columns on the site grid after MPL-0041 in its first start); early sign-off pass (lock, placement, exceptions, constrained, sdc) and floorplan and scan targets met at global placement"
-route_h,global route (detailed route running),,,-68.0,-4435.4,,0,,"RTL 67b063a; tree step 07d8b48+b06468e+6306eb8 (shift-mode hold repair -64.7 to +6.0 ps with 889 buffers, functional setup repair, port buffers, scan_en repair); global-route parasitics at SS: clk_smp -43.8 clk_half -50.4 clk_qtr -68.0 (scan inputs); no antenna violation; synthesis and placement of route_g"
+route_h,routed and GDS; partial sign-off,97466,,-24.6,,-58.8,0,0,"RTL 67b063a, flow scripts 6306eb8 (shift-mode hold repair, functional setup repair, port buffers); sign-off at SS: func setup -24.6 (swap counter), func hold -36.6 (renamed scan port), shift hold -58.8/-43.6/-35.0 at SS/TT/FF; global route -68.0 with its own parasitics; detailed route 0 violations in 1 h 51 min on 10 threads; final netlist broken by port-net names (structure, equiv, rtl fail; fixed in e198cd3); insertion 501.4/507.4/505.4 ps"

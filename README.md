@@ -14,17 +14,21 @@ registers are 32-bit APB.
 ![routed block](runs/routed.png)
 
 The picture shows the routing metals (M2 to M9) of the routed block of run
-`route_d` (frozen RTL 2f87111, flow scripts 1cce5c0).
+`route_h` (RTL 67b063a, flow scripts 6306eb8).
 
 ## Status
 
 Not signed off. The first whole run of the sign-off command on a routed
 block (run `route_d`, record `runs/route_d.rst`) ended in SIGNOFF FAIL with 22
-checks passed. Figures come from the runs named in each row (run table
+checks passed; the second routed block (run `route_h`, record
+`runs/route_h.rst`) had partial runs only, and its final netlist carries a
+naming fault that is fixed in the scripts but not yet rebuilt. Figures come from the runs named in each row (run table
 `runs/runs.csv`, records in `runs/`, main sign-off figures in
 `runs/signoff.csv`, written by `signoff run --record`). The figures of this
-README are from commit 2f87111 (RTL), 1cce5c0 (flow scripts) and 8fc7f28 or
-later (sign-off configuration and constraints).
+README are from commits 2f87111 (RTL) and 1cce5c0 (flow scripts) for
+`route_d`, 67b063a (RTL) and 6306eb8 (flow scripts) for `route_h`, and
+8fc7f28 or later (sign-off configuration and constraints). `runs/signoff.csv`
+is still `route_d`'s record.
 
 RTL freeze: commit 2f87111. After it, an RTL change needs a reason from a
 report, a review or a failing test. The three last RTL changes before it each
@@ -60,32 +64,37 @@ Open (each stands in `signoff/pending` with its figure). Run `route_h`
 (record `runs/route_h.rst`) took the RTL of 67b063a with the grid straps
 and pclk driver of f4f8171, the pclk repeaters of 3a20b8e, the table columns
 of c6a59a5 and a tree step that now also repairs shift-mode hold
-(`flow/shift_hold.tcl`, 07d8b48: -64.7 ps and 753 misses to +6.0 ps and
-none, placement parasitics), buffers every port (07d8b48, 6306eb8) and
+(`flow/shift_hold.tcl`, 07d8b48), buffers every port (07d8b48, 6306eb8) and
 repairs functional setup after the shift repair (`flow/cts_setup.tcl`,
-b06468e). Its global route has no overflow and no antenna violation; with
-global-route parasitics its functional setup at SS is -43.8 ps on
-`clk_smp` (the swap counter), -50.4 ps on `clk_half` and -68.0 ps on
-`clk_qtr` (scan inputs of chain registers; the path was not traced), TNS
--4.4 ns. Detailed routing of `route_h` was still running when this README
-was written, so the sign-off figures below are still those of `route_d`:
+b06468e), to GDS: no global-route overflow, 0 detailed-route violations.
+It had partial sign-off runs only (`sig-h-rtl`, `signoff-h`,
+`signoff-h-rtl`), and its final netlist is broken by a naming fault of the
+tree hook: the buffered ports left 22 internal nets named like ports
+(`scan_out[1]`, `scan_en`, `test_mode`), which a netlist reader joins to the
+ports. Commit e198cd3 fixes the hook; it has not been through a run. So:
 
-* Setup at SS in func: -74.4 ps on `clk_qtr`, from the core reset register
-  through its buffer tree in one `clk_smp` period; -63.1 ps on `clk_smp`,
-  -5.1 ps on `clk_half`.
-* Hold: -6.1 ps at FF in func on one input; -42.4 to -59.6 ps in shift mode,
-  which the flow does not repair yet.
-* Slew on the `pclk` path to its bypass mux (0.762 ns against 0.32) and five
-  ports without a buffer.
-* Static IR drop 10.3% (VDD) and 10.8% (VSS) against 3%, worst at the table
-  register files: the power grid needs more metal.
-* DRC: 92 markers of the M7 maximum width rule, not yet traced.
-* Clock insertion about 515 ps at SS on all three sample-side clocks, against
-  350 and 420 ps; crossing pairs match within 35.1 ps at SS but 40.6 ps at FF
-  (3 pairs over 40 ps).
-* Placement timing of the frozen RTL: clk_smp -46.4 ps against -42 ps.
+* Netlist checks fail on `route_h` (structure, equiv, rtl, parasitics on 50
+  nets, and the workload on the final netlist, so power and IR have no
+  figure); they passed on `route_d`.
+* Setup at SS in func: -24.6 ps on 16 endpoints, the swap counter's compare
+  and increment (`route_h`; `route_d` -74.4 ps on the core reset tree).
+* Hold: func -36.6 ps at SS on a renamed scan port; shift -58.8 / -43.6 /
+  -35.0 ps at SS / TT / FF on the transmit and feedback port paths, whose
+  shift-mode hold buffers the functional setup repair took out again;
+  shift output hold -27.9 ps at FF on `prdata` (`route_h`).
+* Static IR drop 10.3% (VDD) and 10.8% (VSS) against 3% on `route_d`, worst
+  at the table register files; not measured on `route_h`.
+* DRC: 92 markers of the M7 maximum width rule on `route_d`.
+* Clock insertion at SS 501.4 / 507.4 / 505.4 ps against 350 / 420 / 420 ps
+  (`route_h`); the make-up is in `runs/route_h.rst`.
+* Placement timing: clk_smp -46.4 ps on the frozen RTL (`place_d`), -70.0 ps
+  on the RTL of 67b063a (`route_g`), against -42 ps.
 * CI takes about an hour, against the 20-minute aim.
-* The block is about 99,000 routed cells against the plan's 50,000.
+* The block is about 97,000 routed cells against the plan's 50,000.
+
+Closed on `route_h` since `route_d`: slew (the pclk repeaters and the test
+net repair) and port buffers pass at sign-off, and the clock report's
+crossing pairs match within 20.2 ps (they missed at FF on `route_d`).
 
 Surviving mutants (answered by reasoning, not by a test):
 
@@ -105,27 +114,27 @@ Surviving mutants (answered by reasoning, not by a test):
 |---|---|---|---|
 | transmit in to DAC out, both branches | at most 12 cycles, equal | 10 and 10 | bench, `+test=workload` |
 | window accumulation | at most 22,528 `clk_half` cycles | 10,240 | bench, `+test=workload` |
-| bench on RTL and netlists | 12 runs pass | pass | sign-off run of `route_d` (`bench`, `gatesim`) |
+| bench on RTL and netlists | 12 runs pass | pass on `route_d`; RTL pass, final netlist of `route_h` fails (naming fault) | `route_d`, `sig-h-rtl`, `signoff-h` |
 | coverage | 90% lines and branches | 97.4% and 96.9% | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 | 90% and 100% | sign-off run of `route_d` |
 | dividers in a fixed phase, swap in each `clk_qtr` phase | pass | pass | `make phase` |
 | no unknown control output after reset | pass | pass | `make xcheck` |
 | starting utilization | 54% | 54.3% | `place_e8_split`, commit 5e913b3 |
-| placed cells | about 50,000 | 98,727 routed | `route_d` |
+| placed cells | about 50,000 | 97,466 routed | `route_h` |
 | clk_smp WNS at placement | at least -42 ps | -46.4 ps | `place_d`, commit 2f87111 |
 | clk_half WNS at placement | at least -83 ps | -19.2 ps | `place_d`, commit 2f87111 |
 | clk_qtr WNS at placement | at least -167 ps | -20.0 ps | `place_d`, commit 2f87111 |
-| SLVT share | at most 35% of cells | 10.4% | `route_d` |
-| setup, both modes, SS/TT/FF | no violation | -74.4 ps (func SS); TT and FF met | `route_d` |
-| hold, both modes, SS/TT/FF | no violation | func -6.1 ps (FF); shift -42.4 / -50.6 / -59.6 ps | `route_d` |
-| insertion delay at SS | 350 / 420 / 420 ps | 515.3 / 518.0 / 512.4 ps | clock report on `route_d` |
-| skew within each clock | 80 ps | at most 56.9 ps | clock report on `route_d` |
-| crossing latency match | 40 ps | 35.1 ps at SS, 40.6 ps at FF | clock report on `route_d` |
-| routing | no overflow, no violation | 0 and 0 | `route_d` |
+| SLVT share | at most 35% of cells | 10.4% | `route_h` |
+| setup, both modes, SS/TT/FF | no violation | -24.6 ps (func SS); TT and FF met | `route_h` (`signoff-h`) |
+| hold, both modes, SS/TT/FF | no violation | func -36.6 ps (SS); shift -58.8 / -43.6 / -35.0 ps | `route_h` (`signoff-h`) |
+| insertion delay at SS | 350 / 420 / 420 ps | 501.4 / 507.4 / 505.4 ps | clock report on `route_h` |
+| skew within each clock | 80 ps | at most 42.4 ps | clock report on `route_h` |
+| crossing latency match | 40 ps | 20.2 ps at SS, 19.8 ps at FF | clock report on `route_h` |
+| routing | no overflow, no violation | 0 and 0 | `route_h` |
 | static IR drop at SS | at most 3% per rail | 10.3% VDD, 10.8% VSS | `route_d` |
 | power on the bench workload | figure | 69.1 mW (estimate) | `route_d` |
 | DRC, LVS | clean | DRC 92 M7.W.2 markers; LVS pass | `route_d` |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL, 22 checks pass | `route_d` |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL, 22 checks pass (`route_d`); partial runs only (`route_h`) | `route_d`, `route_h` |
 
 Figures through a macro rest on its typical-only view and are estimates. The
 clock report used the parasitics of the flow's final report.
