@@ -165,6 +165,12 @@ survivors). Excerpt of the second and third::
             fail pending/port_buffers: nothing fails under the pending row ...: remove the row
     FAIL  slack        39 of 48 items passed
     ERROR power, ir    the workload test=workload fails on the final netlist
+    FAIL  clocks       17 of 19 items passed: clock slew 83.0 ps at TT on u_correlator.reading CLK (limit 60), not traced
+    PASS  sdc, constrained, routing
+    FAIL  drc          3 of 4 items passed: only the pending row of route_d's 92 M7.W.2
+                       markers fails, since nothing fails under it now (68 of 340 windows judged)
+    ERROR goals        the bench figures were measured in the other partial run (sig-h-rtl)
+    FAIL  gatesim      12 of 24 items passed (the synthesized netlist passes, the final one fails every run)
 
 Cause of the netlist failures: the tree hook buffered each port by moving
 the port onto a new net (``scan_out[1]_port``) and leaving the logic on the
@@ -213,6 +219,11 @@ names, and give the first figures of the new tree step:
    * - SLVT share (own script)
      - 10.4%
      - 10.4%
+
+The M7 straps of commit f4f8171 took away the M7.W.2 markers of
+``route_d`` (the DRC deck judged 68 of 340 windows, as on ``route_d``); the
+static drop of that grid still has no figure, since the IR check needs the
+workload on the final netlist.
 
 The shift-mode hold misses left are the port paths whose hold buffers the
 functional setup repair took out again; the APB-to-solver and scan paths
