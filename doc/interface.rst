@@ -161,8 +161,9 @@ Where requests meet
   requested still lands. ``CTRL.SEARCH`` with the loop stopped is remembered
   and served when it starts, which runs a search anyway.
 * ``ALIGN``, ``SWAP_OFFSET`` and ``CAP_OFFSET`` are read by ``clk_smp`` at
-  every sample, from ``clk_smp`` copies that follow them one cycle later.
-  Changing them while a swap or capture is pending moves it.
+  every sample, from ``clk_smp`` copies that follow them one cycle later,
+  and the registered alignment flags follow the copies one cycle later
+  again. Changing them while a swap or capture is pending moves it.
 * An APB access while ``rst_n`` is asserted returns ``PSLVERR``, as above.
   During ``presetn`` the slave does not respond, and after it the first access
   to a qtr register waits until the handshake is idle.

@@ -84,6 +84,7 @@ module dpd_correlator #(
   logic [6:0] frame;
   logic [4:0] read_lag;
   logic [1:0] shift;
+  logic [2:0] f_pick;
   logic       frame_last;
   logic [6:0] f_word;
   logic [6:0] u_word;
@@ -107,16 +108,22 @@ module dpd_correlator #(
     end
   end
 
+  // The feedback pick (shift + phase) is registered with phase, since its
+  // adder ahead of the window multiplexers and the gain multipliers missed
+  // clk_half setup at SS by 18.3 ps in run route_j.
   always_ff @(posedge clk) begin
     if (start) begin
       phase <= 2'd0;
       frame <= 7'd0;
       read_lag <= 5'd0;
+      f_pick <= {1'b0, shift};
     end else if (reading) begin
       phase <= phase + 2'd1;
+      f_pick <= {1'b0, shift} + {1'b0, phase} + 3'd1;
       if (phase == 2'd3) begin
         frame <= frame_last ? 7'd0 : frame + 7'd1;
         shift <= read_lag[1:0];
+        f_pick <= {1'b0, read_lag[1:0]};
         if (search && frame_last) begin
           read_lag <= read_lag + 5'd1;
         end
@@ -265,7 +272,6 @@ module dpd_correlator #(
   end
 
   // LANES
-  logic [2:0]         f_pick;
   logic [1:0]         u_pick;
   logic               f_load;
   logic               u_load;
@@ -283,7 +289,6 @@ module dpd_correlator #(
   logic signed [34:0] b_acc_re;
   logic signed [34:0] b_acc_im;
 
-  assign f_pick = {1'b0, shift} + {1'b0, phase};
   assign u_pick = phase ^ 2'd2;
   assign f_load = reading & (phase == 2'd3);
   assign u_load = reading & (phase == 2'd1);

@@ -73,13 +73,33 @@ module dpd_swap (
   // handshake in any case.
   logic [31:0] swap_offset_q;
   logic [31:0] cap_offset_q;
+  logic [31:0] swap_before_q;                      // offset - 1
+  logic [31:0] cap_before_q;
 
   always_ff @(posedge clk) begin
     swap_offset_q <= swap_offset;
     cap_offset_q <= cap_offset;
+    swap_before_q <= swap_offset - 32'd1;
+    cap_before_q <= cap_offset - 32'd1;
   end
-  assign swap_aligned = ((sample_count ^ swap_offset_q) & align_mask) == 32'd0;
-  assign cap_aligned = ((sample_count ^ cap_offset_q) & align_mask) == 32'd0;
+
+  // The flags are registered for the count that the counter takes on the
+  // same edge, since the compare and the swap counter's enable in one cycle
+  // still missed clk_smp setup (-30.2 ps at global route in run route_k,
+  // -3.0 ps at sign-off in run route_j). A count one past the last is
+  // aligned to OFFSET when the last is aligned to OFFSET - 1.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      swap_aligned <= (swap_offset_q & align_mask) == 32'd0;
+      cap_aligned <= (cap_offset_q & align_mask) == 32'd0;
+    end else if (valid_e0) begin
+      swap_aligned <= ((sample_count ^ swap_before_q) & align_mask) == 32'd0;
+      cap_aligned <= ((sample_count ^ cap_before_q) & align_mask) == 32'd0;
+    end else begin
+      swap_aligned <= ((sample_count ^ swap_offset_q) & align_mask) == 32'd0;
+      cap_aligned <= ((sample_count ^ cap_offset_q) & align_mask) == 32'd0;
+    end
+  end
 
   // SWAP
 

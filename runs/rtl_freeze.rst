@@ -60,3 +60,26 @@ the phase and four-state simulations and their self-tests. The other misses
 of that report, up to 15.2 ps on ``clk_half`` registers of the correlator's
 basis stage and 7.1 ps on the ``clk_smp`` sample counter's own increment,
 have no RTL change.
+
+The sign-off run of ``route_j`` (``signoff-j``) still missed functional
+setup at SS, on ``clk_half`` in the correlator and by 3.0 ps on the swap
+counter, and ``route_k`` (RTL of 64931db) read -30.2 ps on the swap counter
+at global route::
+
+    fail setup/func/SS: -0.0183 ns (at least 0), u_correlator.phase[1]$_SDFFE_PP0P_/QN
+      to u_correlator.u_lane_a.u_basis.t3[26]$_DFF_P_/D; 10 of 18375 endpoints miss
+
+The correlator path runs from the frame phase through the feedback pick
+(``shift + phase``), a 20-load select tree, the window multiplexers and the
+gain multiplier. The swap counter's path still held the 32-bit alignment
+compare and the enable of the counter, ``swap_sample`` and the page state in
+one ``clk_smp`` cycle. The change after it registers the feedback
+pick beside ``phase``, with the value that ``shift + phase`` takes on the
+same edge, and registers the swap and capture alignment flags for the count
+that the sample counter takes on the same edge (a count one past the last
+is aligned to an offset when the last is aligned to the offset minus one).
+The flags follow an offset write one ``clk_smp`` cycle later than before.
+The bench (12 runs, bit-exact), coverage (97.5% of lines, 96.9% of
+branches), mutants (86.7% of 30, 100% of 20, the same four survivors), and
+the phase and four-state simulations with their self-tests pass on it (run
+``sig-n-rtl`` and ``make phase xcheck phase-selftest xcheck-selftest``).
