@@ -66,8 +66,9 @@ setup at SS, on ``clk_half`` in the correlator and by 3.0 ps on the swap
 counter, and ``route_k`` (RTL of 64931db) read -30.2 ps on the swap counter
 at global route::
 
-    fail setup/func/SS: -0.0183 ns (at least 0), u_correlator.phase[1]$_SDFFE_PP0P_/QN
-      to u_correlator.u_lane_a.u_basis.t3[26]$_DFF_P_/D; 10 of 18375 endpoints miss
+    fail setup/func/SS: -0.018337 ns (at least 0), u_correlator.phase[1]$_SDFFE_PP0P_/QN
+      to u_correlator.u_lane_a.u_basis.t3[26]$_DFF_P_/D; 10 of 18375 endpoints miss,
+      by 0.08338 ns in all
 
 The correlator path runs from the frame phase through the feedback pick
 (``shift + phase``), a 20-load select tree, the window multiplexers and the
