@@ -130,7 +130,8 @@ run (``+test=``)             what it shows
                              together.
 ``muted``                    Branch B muted for several windows while A adapts and both keep
                              swapping, then A muted with the loop on, which must keep A's weights
-                             (R5, S1).
+                             (R5, S1). A last search runs with A silent in bypass, where lane A's
+                             sums are exactly zero, so ``SEARCH_PEAK`` is B's alone to the bit.
 ``no_signal``                The loop enabled before traffic. The search repeats until a window
                              has signal (S3).
 ``gaps``                     Invalid slots in the stream, entering as zero samples (S5).

@@ -602,6 +602,18 @@ def run_muted():
         raise m.ModelError("muted branch A changed its weights")
     read_weights(s, 0)
     read_weights(s, 1)
+
+    # search with A silent in bypass, so that lane A adds exactly nothing to the peak
+    s.write(m.CTRL, 0)
+    poll_idle(s)
+    software_swap(s, m.BYPASS)
+    settle(s)
+    s.amp(0, 1000)
+    s.write(m.ALIGN, 16)
+    s.write(m.CTRL, 1)
+    s.wait(period_slot(5, 40000))
+    s.read(m.STATUS)
+    s.read(m.SEARCH_PEAK)
     s.end()
     return s
 
