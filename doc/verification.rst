@@ -155,6 +155,12 @@ Own scripts
 * The four-state simulation (``make xcheck``) runs the RTL in Icarus from
   unknown flops and memories, and fails if any control output (``pready``,
   ``pslverr``, ``scan_out``) or any DAC bit is unknown after the reset.
+* The solver proof (``make solver-proof``) binds invariants into
+  ``dpd_solver`` at ``TAPS = 1`` and proves them by k-induction from reset.
+  The accumulation state never holds an invalid delay, and no software table
+  write reaches a branch as ``G1``, so an own-table write never carries the
+  ``G1`` mask. Its self-tests run the same proof at ``TAPS = 2`` and with
+  ``delay_valid`` cut free, and both must fail.
 * The scan shift simulation (``make scan-shift``) writes the netlist of a
   layout, traces each of the 16 chains from ``scan_in`` to ``scan_out``
   through the SI pins, and shifts a pseudo-random pattern through all of

@@ -1,0 +1,14 @@
+# SOLVER PROOF
+# k-induction on dpd_solver with its invariants bound in. The two self-test
+# tasks (TAPS = 2, and delay_valid cut free) must fail, and sby exits 0 only
+# when every task gives its expected verdict.
+
+FORMAL_DIR := build/formal
+
+.PHONY: solver-proof
+
+solver-proof:
+	@mkdir -p $(FORMAL_DIR)
+	cd tests/formal && sby -f --sequential --prefix $(ROOT)/$(FORMAL_DIR)/solver solver.sby \
+		> $(ROOT)/$(FORMAL_DIR)/solver.log 2>&1; status=$$?; \
+		grep -h -e ' DONE ' -e 'failed assertion' $(ROOT)/$(FORMAL_DIR)/solver.log; exit $$status

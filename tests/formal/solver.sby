@@ -1,0 +1,30 @@
+[tasks]
+prove
+selftest_taps
+selftest_cut
+
+[options]
+mode prove
+depth 4
+selftest_taps: depth 8
+selftest_cut: depth 8
+selftest_taps: expect fail
+selftest_cut: expect fail
+
+[engines]
+smtbmc yices
+
+[script]
+prove: read_slang --top dpd_solver -G TAPS=1 dpd_solver_program.sv dpd_solver_lane.sv dpd_solver_divider.sv dpd_solver_branch.sv dpd_solver.sv dpd_solver_props.sv
+selftest_cut: read_slang --top dpd_solver -G TAPS=1 dpd_solver_program.sv dpd_solver_lane.sv dpd_solver_divider.sv dpd_solver_branch.sv dpd_solver.sv dpd_solver_props.sv
+selftest_taps: read_slang --top dpd_solver -G TAPS=2 dpd_solver_program.sv dpd_solver_lane.sv dpd_solver_divider.sv dpd_solver_branch.sv dpd_solver.sv dpd_solver_props.sv
+prep -top dpd_solver
+selftest_cut: cutpoint dpd_solver/w:delay_valid %ci1
+
+[files]
+../../rtl/dpd_solver_program.sv
+../../rtl/dpd_solver_lane.sv
+../../rtl/dpd_solver_divider.sv
+../../rtl/dpd_solver_branch.sv
+../../rtl/dpd_solver.sv
+dpd_solver_props.sv
