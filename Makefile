@@ -5,7 +5,7 @@ ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(wildcard $(ROOT)/mk/*.mk)
 
-.PHONY: test ci ci-tests ci-layout cases cases-check signoff-quick mutants signoff signoff-run
+.PHONY: test ci ci-tests ci-layout cases cases-check model-test signoff-quick mutants signoff signoff-run
 
 # CASE SCRIPTS
 cases:
@@ -15,6 +15,9 @@ cases-check:
 	rm -rf build/cases-check && mkdir -p build/cases-check
 	python3 model/cases.py --out build/cases-check
 	diff -r -q tests/cases build/cases-check
+
+model-test:
+	python3 model/test_model.py
 
 # LANDING CHECKS
 test:
@@ -35,7 +38,7 @@ CI_FLOW = FLOW_NAME=ci FLOW_OVERRIDES='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVE
 ci: ci-tests ci-layout
 
 ci-tests:
-	$(MAKE) -j1 cases-check test phase phase-selftest xcheck xcheck-selftest
+	$(MAKE) -j1 cases-check model-test solver-proof test phase phase-selftest xcheck xcheck-selftest
 
 ci-layout:
 	$(MAKE) -j1 ci-flow $(CI_FLOW)

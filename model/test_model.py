@@ -38,10 +38,12 @@ def test_solver_against_float():
     n = 512
     y = (rng.normal(size=n) + 1j * rng.normal(size=n)) * 0.3
     v = (rng.normal(size=n) + 1j * rng.normal(size=n)) * 0.3
-    columns = [y, y * abs(y) ** 2, y * abs(y) ** 4]
-    delayed = np.concatenate([[0], y[:-1]])
-    columns += [delayed, delayed * abs(delayed) ** 2, delayed * abs(delayed) ** 4, v, v * abs(v) ** 2]
-    truth = np.array([1.0, 0.3 - 0.1j, 0.05, 0.02j, -0.01, 0.0, -0.02, 0.01])
+    columns = []
+    for tap in range(m.TAPS):
+        delayed = np.concatenate([np.zeros(tap), y[:n - tap]])
+        columns += [delayed, delayed * abs(delayed) ** 2, delayed * abs(delayed) ** 4]
+    columns += [v, v * abs(v) ** 2]
+    truth = np.array([1.0, 0.3 - 0.1j, 0.05] + [0.02j, -0.01, 0.0] * (m.TAPS - 1) + [-0.02, 0.01])
     u = sum(w * c for w, c in zip(truth, columns))
     phi = [(np.round(c.real * 8192).astype(np.int64), np.round(c.imag * 8192).astype(np.int64)) for c in columns]
     target = (np.round(u.real * 8192).astype(np.int64), np.round(u.imag * 8192).astype(np.int64))
