@@ -84,7 +84,6 @@ module dpd_correlator #(
   logic [6:0] frame;
   logic [4:0] read_lag;
   logic [1:0] shift;
-  logic [2:0] f_pick;
   logic       frame_last;
   logic [6:0] f_word;
   logic [6:0] u_word;
@@ -108,22 +107,16 @@ module dpd_correlator #(
     end
   end
 
-  // The feedback pick (shift + phase) is registered with phase, since its
-  // adder ahead of the window multiplexers and the gain multipliers missed
-  // clk_half setup at SS by 18.3 ps in run route_j.
   always_ff @(posedge clk) begin
     if (start) begin
       phase <= 2'd0;
       frame <= 7'd0;
       read_lag <= 5'd0;
-      f_pick <= {1'b0, shift};
     end else if (reading) begin
       phase <= phase + 2'd1;
-      f_pick <= {1'b0, shift} + {1'b0, phase} + 3'd1;
       if (phase == 2'd3) begin
         frame <= frame_last ? 7'd0 : frame + 7'd1;
         shift <= read_lag[1:0];
-        f_pick <= {1'b0, read_lag[1:0]};
         if (search && frame_last) begin
           read_lag <= read_lag + 5'd1;
         end
@@ -272,6 +265,7 @@ module dpd_correlator #(
   end
 
   // LANES
+  logic [2:0]         f_pick_next;
   logic [1:0]         u_pick;
   logic               f_load;
   logic               u_load;
@@ -289,6 +283,20 @@ module dpd_correlator #(
   logic signed [34:0] b_acc_re;
   logic signed [34:0] b_acc_im;
 
+  // The lanes register the feedback sample, so they get the pick (shift +
+  // phase) that stands after the coming edge.
+  always_comb begin
+    if (start) begin
+      f_pick_next = {1'b0, shift};
+    end else if (reading && phase == 2'd3) begin
+      f_pick_next = {1'b0, read_lag[1:0]};
+    end else if (reading) begin
+      f_pick_next = {1'b0, shift} + {1'b0, phase} + 3'd1;
+    end else begin
+      f_pick_next = {1'b0, shift} + {1'b0, phase};
+    end
+  end
+
   assign u_pick = phase ^ 2'd2;
   assign f_load = reading & (phase == 2'd3);
   assign u_load = reading & (phase == 2'd1);
@@ -303,7 +311,7 @@ module dpd_correlator #(
     .rd_data       (rd_data_a[111:0]),
     .f_load        (f_load),
     .u_load        (u_load),
-    .f_pick        (f_pick),
+    .f_pick_next   (f_pick_next),
     .u_pick        (u_pick),
     .history_clear (history_clear),
     .sel_j         (sel_j),
@@ -334,7 +342,7 @@ module dpd_correlator #(
     .rd_data       (rd_data_b[111:0]),
     .f_load        (f_load),
     .u_load        (u_load),
-    .f_pick        (f_pick),
+    .f_pick_next   (f_pick_next),
     .u_pick        (u_pick),
     .history_clear (history_clear),
     .sel_j         (sel_j),

@@ -8,7 +8,7 @@ module dpd_correlator_lane #(
   input  logic [111:0]       rd_data,
   input  logic               f_load,
   input  logic               u_load,
-  input  logic [2:0]         f_pick,
+  input  logic [2:0]         f_pick_next,
   input  logic [1:0]         u_pick,
   // verilator lint_off UNUSEDSIGNAL
   input  logic               history_clear,      // no history at TAPS = 1
@@ -54,8 +54,15 @@ module dpd_correlator_lane #(
     end
   end
 
-  assign f_window = {f_cur, f_prev};
-  assign f_sample = f_window[24 * f_pick +: 24];
+  // The sample is registered from the window as it stands after this edge,
+  // which keeps the window multiplexers out of the gain multipliers' cycle.
+  // With them in it, run route_j missed clk_half setup at SS by 18.3 ps.
+  assign f_window = f_load ? {rd_data[95:0], f_cur} : {f_cur, f_prev};
+
+  always_ff @(posedge clk) begin
+    f_sample <= f_window[24 * f_pick_next +: 24];
+  end
+
   assign u_sample = u_word[28 * u_pick +: 28];
 
   // GAIN
