@@ -74,13 +74,24 @@ The correlator path runs from the frame phase through the feedback pick
 (``shift + phase``), a 20-load select tree, the window multiplexers and the
 gain multiplier. The swap counter's path still held the 32-bit alignment
 compare and the enable of the counter, ``swap_sample`` and the page state in
-one ``clk_smp`` cycle. The change after it registers the feedback
-pick beside ``phase``, with the value that ``shift + phase`` takes on the
-same edge, and registers the swap and capture alignment flags for the count
-that the sample counter takes on the same edge (a count one past the last
-is aligned to an offset when the last is aligned to the offset minus one).
-The flags follow an offset write one ``clk_smp`` cycle later than before.
-The bench (12 runs, bit-exact), coverage (97.5% of lines, 96.9% of
-branches), mutants (86.7% of 30, 100% of 20, the same four survivors), and
-the phase and four-state simulations with their self-tests pass on it (run
-``sig-n-rtl`` and ``make phase xcheck phase-selftest xcheck-selftest``).
+one ``clk_smp`` cycle.
+
+The changes after it register the swap and capture alignment flags for the
+count that the sample counter takes on the same edge (a count one past the
+last is aligned to an offset when the last is aligned to the offset minus
+one), and register the correlator lanes' feedback sample from the window as
+it stands after the edge, so that the window multiplexers leave the gain
+multipliers' cycle. The flags follow an offset write one ``clk_smp`` cycle
+later than before. A first version registered only the pick, and its
+placement (``place_n``, ideal clocks) still missed ``clk_half`` by 79.1 ps
+from the pick register through the multiplexers::
+
+    Startpoint: u_correlator.f_pick[1]$_DFFE_PP_
+    Endpoint: u_correlator.u_lane_b.u_basis.t1[27]$_DFF_P_
+                                 -79.1   slack (VIOLATED)
+
+On the final version (commit 2d11bcc) the bench (12 runs, bit-exact),
+coverage (97.5% of lines, 97.1% of branches), mutants (93.3% of 30, 100% of
+20; survivors at ``dpd_solver_branch.sv:143`` and ``dpd_clock_gate.sv:9``)
+and the phase and four-state simulations with their self-tests pass (run
+``sig-n3`` and ``make phase xcheck phase-selftest xcheck-selftest``).
