@@ -678,6 +678,43 @@ drop limit is 3% of the supply per rail at the slow corner, with 4 mW for
 each table macro (``fakeregfile_128x64``, ``fakeregfile_64x64``) and 2 mW for
 each other macro, 24 mW for the eight.
 
+About 110 mA per rail enters at these points, 1.6 um squares on M9. The four
+table macros draw about 13 mA each from a column at x = 40 to 57 um that no
+VDD feed point lies over, so the worst drop is at the table macros and the
+grid is sized for the path from the feed points to them:
+
+===== ============================== ==========================================
+layer straps (width, pair pitch)     sizing
+===== ============================== ==========================================
+M9    1.6 um, 21.6 um                fixed by the feed points
+M8    2.0 um, 5.0 um                 the deck's widest; each pair centred on a
+                                     multiple of 5 um, so every bump row runs
+                                     between a VSS and a VDD strap
+M7    0.544 um, 2.7 um               signals hardly use M7
+M6    0.288 um, 5.4 um               shared with signal routing
+M5    0.12 um, 5.4 um                over the table macros 0.675 um, over the
+                                     other macros 2.7 um
+M1/M2 rails                          cell rows
+===== ============================== ==========================================
+
+* A feed point is a single square, so its current first spreads along one
+  M9 strap until it meets M8. With M8 every 21.6 um, the VDD points of the
+  row at y = 130 um met M8 5 um north and lost about 24 mV on M9 before it.
+  Now each feed point sits over an M8 strap of its own rail.
+* M8 carries each point's current sideways toward the table column, and it
+  sets most of what drop is left. It carries no signal, so it takes the
+  widest strap that the deck allows, with the 0.5 um spacing of the earlier
+  runs.
+* The own and cross table columns abut. A 2 um grid halo on the shared edge
+  cleared the M5 straps near it from both macros, so each table grid keeps
+  its halo on the pin side only. The M5 straps stay 1 um clear of both
+  macro edges.
+
+On the routed layout of run ``route_j`` with this grid, the sign-off drop
+check gave 2.5% on VDD and 2.1% on VSS at ``u_tbl_cross_a`` (run record
+*Power grid for the static drop*). Of the VDD drop, about 1.6 mV is along the macro's own M4
+bars, where the analysis attaches each macro's current at one point.
+
 Unit interfaces
 ---------------
 

@@ -19,29 +19,58 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # TOP GRID
-# M7, M8 and M9 straps, fed where the chip grid overlaps the M9 straps. Each
-# layer joins the next, so M8 carries current down to M6 through M7. A direct
-# M6 to M9 stack left M8 hanging from M9, put the whole drop on the stacks
-# (10% at SS in run route_d), and its M7 landing pads, as wide as an M9
-# strap, broke the M7 width rule (M7.W.2, at most 0.64 um). The M7 straps
-# stay below that width. Cut pitches are widened because the default arrays
-# break the deck's V6 and V8 spacing.
+# M7, M8 and M9 straps, fed where the chip grid's bumps land on the M9
+# straps, in rows at y = 30, 80 and 130 um. Each layer joins the next. Cut
+# pitches are widened because the default arrays break the deck's V6 and V8
+# spacing.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.5 -pitch 21.6 -offset 2.0
+# M7 stays at 0.544 um, under the layer's 0.64 um width limit. Signals
+# hardly use M7, so its straps stand every 2.7 um.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 2.7 -offset 2.0
+
+# M8 spreads each bump's current sideways, so its straps are at the deck's
+# 2 um width limit, 5 um apart. Each pair is centred on a multiple of 5 um
+# from the die origin. A bump row then runs between a VSS and a VDD strap,
+# and each feed point sits over an M8 strap of its own rail.
+set block [ord::get_db_block]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double([$block getDbUnitsPerMicron])}]
+set pair_center [expr {5.0 * ceil(($core_bottom + 2.25) / 5.0)}]
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 0.5 -pitch 5.0 \
+  -offset [expr {$pair_center - 1.25 - $core_bottom}]
+
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.5 -pitch 21.6 -offset 2.0
 
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# MACRO GRIDS
+# TABLE MACRO GRIDS
+# The table macros draw 8 mW each. Their M4 supply bars get M5 straps every
+# 0.675 um, kept 1 um clear of both edges. The own and cross columns abut, so
+# each grid keeps its halo on the pin side only. A halo on the shared edge
+# cleared the straps near it from both macros.
+define_pdn_grid -name tables_west -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64 fakeregfile_64x64} -orient {R0} -halo {2.0 2.0 0 2.0}
+
+add_pdn_stripe -grid tables_west -layer M5 -width 0.12 -spacing 0.072 -pitch 0.675 \
+  -offset 1.0 -number_of_straps 10
+add_pdn_connect -grid tables_west -layers {M4 M5}
+add_pdn_connect -grid tables_west -layers {M5 M6}
+
+define_pdn_grid -name tables_east -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64 fakeregfile_64x64} -orient {MY} -halo {0 2.0 2.0 2.0}
+
+add_pdn_stripe -grid tables_east -layer M5 -width 0.12 -spacing 0.072 -pitch 0.675 \
+  -offset 1.0 -number_of_straps 10
+add_pdn_connect -grid tables_east -layers {M4 M5}
+add_pdn_connect -grid tables_east -layers {M5 M6}
+
+# OTHER MACRO GRIDS
 # The macros' supply pins are horizontal M4 bars. Own M5 straps cross them
 # and reach the core grid's M6.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128 fakeram7_128x64} \
-  -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+  -cells {fakeram_256x128 fakeram7_128x64} -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
 
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
