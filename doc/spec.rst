@@ -684,12 +684,13 @@ VDD feed point lies over, so the worst drop is at the table macros and the
 grid is sized for the path from the feed points to them:
 
 ===== ============================== ==========================================
-layer straps (width, pair pitch)     sizing
+layer straps (width, pitch)          sizing
 ===== ============================== ==========================================
 M9    1.6 um, 21.6 um                fixed by the feed points
-M8    2.0 um, 5.0 um                 the deck's widest; each pair centred on a
-                                     multiple of 5 um, so every bump row runs
-                                     between a VSS and a VDD strap
+M8    2.0 um, 3.0 um                 the deck's widest, 1 um apart; five VDD
+                                     and three VSS in every 25 um, with each
+                                     bump row in the gap between a VSS and a
+                                     VDD strap
 M7    0.544 um, 2.7 um               signals hardly use M7
 M6    0.288 um, 5.4 um               shared with signal routing
 M5    0.12 um, 5.4 um                over the table macros 0.675 um, over the
@@ -697,23 +698,28 @@ M5    0.12 um, 5.4 um                over the table macros 0.675 um, over the
 M1/M2 rails                          cell rows
 ===== ============================== ==========================================
 
+The pitch is that of a VDD and VSS pair on every layer except M8, which
+repeats a pattern of eight straps every 25 um.
+
 * A feed point is a single square, so its current first spreads along one
   M9 strap until it meets M8. With M8 every 21.6 um, the VDD points of the
   row at y = 130 um met M8 5 um north and lost about 24 mV on M9 before it.
-  Now each feed point sits over an M8 strap of its own rail.
+  Now each feed point overlaps an M8 strap of its own rail.
 * M8 carries each point's current sideways toward the table column, and it
-  sets most of what drop is left. It carries no signal, so it takes the
-  widest strap that the deck allows, with the 0.5 um spacing of the earlier
-  runs.
+  sets most of what drop is left. It carries no signal, so its straps are as
+  wide as the deck allows and as close as the deck allows for long M8 edges
+  (1 um). A VSS feed point lies over the table column and no VDD one does,
+  so five of every eight straps are VDD.
 * The own and cross table columns abut. A 2 um grid halo on the shared edge
   cleared the M5 straps near it from both macros, so each table grid keeps
   its halo on the pin side only. The M5 straps stay 1 um clear of both
   macro edges.
 
 On the routed layout of run ``route_j`` with this grid, the sign-off drop
-check gave 2.5% on VDD and 2.1% on VSS at ``u_tbl_cross_a`` (run record
-*Power grid for the static drop*). Of the VDD drop, about 1.6 mV is along the macro's own M4
-bars, where the analysis attaches each macro's current at one point.
+check gave 2.57% on VDD and 2.52% on VSS at ``u_tbl_cross_a`` (run record
+*Power grid for the static drop*). Of the VDD drop, about 1.6 mV is along
+the macro's own M4 bars, where the analysis attaches each macro's current at
+one point.
 
 Unit interfaces
 ---------------

@@ -29,15 +29,18 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 # hardly use M7, so its straps stand every 2.7 um.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 2.7 -offset 2.0
 
-# M8 spreads each bump's current sideways, so its straps are at the deck's
-# 2 um width limit, 5 um apart. Each pair is centred on a multiple of 5 um
-# from the die origin. A bump row then runs between a VSS and a VDD strap,
-# and each feed point sits over an M8 strap of its own rail.
+# M8 carries each bump's current sideways to the table column, so its
+# straps are at the deck's 2 um width limit. Long M8 edges need 1 um of
+# space (M8.S.8), which leaves room for eight straps in 25 um. Five of them
+# are VDD because a VSS feed point lies over the table column and no VDD one
+# does. The first strap is centred 3.5 um from the die origin, so each bump
+# row runs in the 1 um gap between a VSS and a VDD strap.
+# All eight go in one command: pdngen drops a strap that comes within 2 um
+# of one from another command.
 set block [ord::get_db_block]
 set core_bottom [expr {[[$block getCoreArea] yMin] / double([$block getDbUnitsPerMicron])}]
-set pair_center [expr {5.0 * ceil(($core_bottom + 2.25) / 5.0)}]
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 0.5 -pitch 5.0 \
-  -offset [expr {$pair_center - 1.25 - $core_bottom}]
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 25.0 \
+  -offset [expr {3.5 - $core_bottom}] -nets {VSS VDD VDD VSS VDD VSS VDD VDD}
 
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.5 -pitch 21.6 -offset 2.0
 
@@ -46,10 +49,11 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # TABLE MACRO GRIDS
-# The table macros draw 8 mW each. Their M4 supply bars get M5 straps every
-# 0.675 um, kept 1 um clear of both edges. The own and cross columns abut, so
-# each grid keeps its halo on the pin side only. A halo on the shared edge
-# cleared the straps near it from both macros.
+# The drop analysis gives each table macro about 8.2 mW, its Liberty power
+# at SS with the specification's 4 mW added. Their M4 supply bars get M5
+# straps every 0.675 um, kept 1 um clear of both edges. The own and cross
+# columns abut, so each grid keeps its halo on the pin side only. A halo on
+# the shared edge cleared the straps near it from both macros.
 define_pdn_grid -name tables_west -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeregfile_64x64} -orient {R0} -halo {2.0 2.0 0 2.0}
 
