@@ -1,0 +1,20 @@
+# SETUP AT SS
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
+eco_load $::env(ECO_SOURCE_ODB) $::env(ECO_SIGNOFF_DIR)/parasitics/SS.spef
+
+slack_report "SS before"
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0 -format end
+
+log_cmd remove_fillers
+set before [signatures]
+source $::env(FASTROUTE_TCL)
+log_cmd global_route -start_incremental
+
+# Buffer removal and cloning stay off, so that the hold buffers of the tree
+# step stay in and the patch stays small.
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_buffer_removal -skip_gate_cloning -verbose
+slack_report "SS after the repair"
+
+eco_release $before setup
+log_cmd write_db $::env(RESULTS_DIR)/6_0_eco_setup.odb
