@@ -92,8 +92,9 @@ proc flavor {master} {
 # database, and keeps every other net's wires. A cell that only changed
 # connections (a load behind a new buffer, a pin swap) stays in place and
 # gives up only the nets that changed, so that a macro behind a hold buffer
-# keeps the wires of its other pins; so does a cell swapped to another
-# threshold voltage.
+# keeps the wires of its other pins. A cell swapped to another threshold
+# voltage keeps its place and its wires here, but the incremental global
+# route still takes the wires off its nets (81 nets on route_j's database).
 proc eco_release {before step} {
   set block [ord::get_db_block]
   set changed {}

@@ -16,11 +16,14 @@ design.evalTclString(f"write_def {results}/6_0_eco_hold.def")
 
 # NETS TO ROUTE AND THEIR AREAS
 # A detailed route of the whole block reroutes every net and passed 9.8 GB
-# within a minute (the full route of run route_j peaked at 31.9 GB). The
-# nets without wires are therefore routed in a cut-out copy: every other
-# net near them keeps its wires as special wiring, off its pins, which the
-# router only avoids, and cells and nets farther away are left out. Their routes then
-# replace the unrouted entries in the whole block's DEF.
+# within a minute on route_j's database (its full route peaked at 31.9 GB).
+# The nets without wires are therefore routed in a cut-out copy: every
+# other net near them keeps its wires as special wiring, off its pins,
+# which the router only avoids, and cells and nets farther away are left
+# out. Their routes then replace the unrouted entries in the whole block's
+# DEF. The router's memory still grows over its first pass with the cut-out's
+# size: 10 um around the pins on 4 threads passed 9.7 GB near the pass's
+# end, 5 um on 2 threads peaked at 8.4 GB.
 dbu = block.getDbUnitsPerMicron()
 margin = int(float(os.environ["ECO_PATCH_MARGIN"]) * dbu)
 
@@ -120,6 +123,14 @@ design.evalTclString(
     f"detailed_route -output_drc {reports}/6_0_eco_patch_drc.rpt -output_maze {results}/6_0_eco_patch_maze.log "
     f"-droute_end_iter {os.environ['DETAILED_ROUTE_END_ITERATION']} -verbose 1"
 )
+
+drc_report = f"{reports}/6_0_eco_patch_drc.rpt"
+violations = 0
+if os.path.exists(drc_report):
+    with open(drc_report) as text:
+        violations = sum(1 for line in text if line.startswith("violation type"))
+if violations:
+    raise SystemExit(f"eco_patch: {violations} routing violations remain")
 
 # Every route must stay inside its own area, where the cut-out holds all
 # of the block's shapes.

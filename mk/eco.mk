@@ -9,7 +9,8 @@ ECO_CORES        ?= 4
 ECO_SETUP_MARGIN ?= 3
 ECO_HOLD_MARGIN  ?= 3
 ECO_HOLD_BUFFER  ?= BUFx2_ASAP7_75t_R
-ECO_PATCH_MARGIN ?= 10
+ECO_PATCH_MARGIN ?= 5
+ECO_PATCH_CORES  ?= 2
 
 .PHONY: eco eco-stage
 
@@ -35,7 +36,7 @@ eco-stage:
 	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=6_0_eco_setup
 	ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
 	  $(ORFS) CORNERS=fast run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold
-	ECO_PATCH_MARGIN=$(ECO_PATCH_MARGIN) $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_patch.py RUN_LOG_NAME_STEM=6_0_eco_patch
+	ECO_PATCH_MARGIN=$(ECO_PATCH_MARGIN) $(ORFS) NUM_CORES=$(ECO_PATCH_CORES) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_patch.py RUN_LOG_NAME_STEM=6_0_eco_patch
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	@grep -hE "^eco(_patch)?: |DRT-0199|ANT-000" $(addprefix $(FLOW_LOGS)/6_0_eco_,setup.log hold.log patch.log route.log)
 	$(ORFS) do-6_report do-gds
