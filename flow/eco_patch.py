@@ -15,8 +15,8 @@ block = design.getBlock()
 design.evalTclString(f"write_def {results}/6_0_eco_hold.def")
 
 # NETS TO ROUTE AND THEIR AREAS
-# A detailed route of the whole block reroutes every net and passed 9.8 GB
-# within a minute on route_j's database (its full route peaked at 31.9 GB).
+# A detailed route of the whole block passed 9.8 GB within a minute on
+# route_j's database (its full route peaked at 31.9 GB).
 # The nets without wires are therefore routed in a cut-out copy: every
 # other net near them keeps its wires as special wiring, off its pins,
 # which the router only avoids, and cells and nets farther away are left

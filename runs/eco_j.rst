@@ -70,9 +70,9 @@ taken off by the script and 81 touch only swapped cells.
 Detailed route of the patch
 ---------------------------
 
-A detailed route of the whole block reroutes every net, however small the
-change. On this database it passed 9.8 GB one minute into its first
-iteration (4 threads) and was stopped there; ``route_j``'s own detailed
+A detailed route of the whole block on this database passed 9.8 GB one
+minute into its first iteration (4 threads) and was stopped there, before
+it was seen whether it keeps the routed nets; ``route_j``'s own detailed
 route peaked at 31.9 GB. The patch session therefore routes the open nets
 in a cut-out copy: every net with a shape near their pins keeps its wires
 as special wiring, taken off its pins, which the router avoids but does not

@@ -95,3 +95,9 @@ coverage (97.5% of lines, 97.1% of branches), mutants (93.3% of 30, 100% of
 20; survivors at ``dpd_solver_branch.sv:143`` and ``dpd_clock_gate.sv:9``)
 and the phase and four-state simulations with their self-tests pass (run
 ``sig-n3`` and ``make phase xcheck phase-selftest xcheck-selftest``).
+
+Its placement (``place_o``, ideal clocks, slow corner) gives ``clk_half``
+-10.9 ps, now on the basis stage's rounding (``t2`` to ``y2_im``), and
+``clk_smp`` -54.0 ps on branch B's cross-term multiplier, which the change
+does not touch (``place_k`` had -37.6 ps on branch A's). The change has not
+been routed.

@@ -15,3 +15,5 @@ route_j,routed and GDS; whole sign-off,98608,,-18.3,,-3.2,0,0,"RTL 67b063a, plac
 route_l,global route (tree-step trial),,,-55.0,-2449.5,-34.2,0,,"route_j's scripts with functional hold repaired one corner a session and setup repair without buffer removal: hold at global route -34.2 ps at SS and -18.5 at FF on clock crossings; not adopted"
 place_k,detailed placement,88509,12008,-37.6,-709.5,-11.9,,,"ideal clocks; commit 64931db (clk_smp copies of the swap and capture offsets); clk_smp -37.6 clk_half +10.0 clk_qtr +182.7 pclk +4146.7"
 route_k,global route,,,-50.7,-976.6,1.9,0,,"placement of place_k, flow scripts 385be90; cts_setup -41.6 ps; at global route clk_half -50.7, clk_smp -30.2 (swap counter), hold met at SS (+21.2) and FF (+1.9); 6357 functional hold buffers; not routed"
+place_n,detailed placement,88086,11991,-79.1,-2137.6,-11.9,,,"ideal clocks; commit e64b4e4 (registered alignment flags, registered feedback pick); clk_smp -51.1 clk_half -79.1 (pick register through the window multiplexers to t1) clk_qtr +205.1 pclk +4157.6; superseded by 2d11bcc"
+place_o,detailed placement,87296,11949,-54.0,-1665.1,-11.6,,,"ideal clocks; commit 2d11bcc (registered feedback sample in the lanes); clk_smp -54.0 (branch B cross-term multiplier, u_cross.imag_low_carry to imag_low) clk_half -10.9 (basis t2 to y2_im) clk_qtr +212.7 pclk +4155.9"

@@ -35,14 +35,17 @@ RTL freeze: commit 2f87111. After it, an RTL change needs a reason from a
 report, a review or a failing test. The three last RTL changes before it each
 came from a placement report: the carry-save e5 halves (681f54a), the
 carry-save e1 cross term (aebaad2) and the registered alignment mask
-(2f87111). Two changes have followed, each from a sign-off report (record
+(2f87111). Four changes have followed, each from a sign-off report (record
 `runs/rtl_freeze.rst`): the qtr domain's own copy of the core reset
 (67b063a), for the setup miss of 74.4 ps on the core reset tree of
-`route_d`, routed in `route_h` and `route_j`; and `clk_smp` copies of
+`route_d`, routed in `route_h` and `route_j`; `clk_smp` copies of
 `SWAP_OFFSET` and `CAP_OFFSET` (64931db), for the setup miss of 24.6 ps of
-`route_h` on the swap counter, placed (`place_k`) and taken through global
-route (`route_k`), not routed. Both pass the bench, coverage, mutants,
-phase and four-state simulations (runs `sig-rtlfix`, `sig-k-rtl`).
+`route_h` on the swap counter; and, for the misses of `route_j` (-18.3 ps
+on the correlator's basis stage, -3.0 ps on the swap counter), registered
+swap and capture alignment flags (e64b4e4) and a registered feedback sample
+in the correlator lanes (2d11bcc). Each passes the bench, coverage,
+mutants, phase and four-state simulations (runs `sig-rtlfix`, `sig-k-rtl`,
+`sig-n3`). The last two have been placed (`place_o`), not routed.
 
 Closed:
 
@@ -53,11 +56,12 @@ Closed:
   10 in both branches and 10,240 `clk_half` cycles per window; the bench
   also passes on the synthesized and the final netlist of `route_j`
   (`gatesim`).
-* Coverage 97.4% of lines and 96.9% of branches, in CI (`make test`);
-  mutants 90% of 30 and 100% of 20 in control logic.
-* Placement within about 5% of every period at SS on the current RTL
-  (`place_k`, commit 64931db): clk_smp -37.6 ps, clk_half +10.0 ps, clk_qtr
-  +182.7 ps against -42, -83 and -167 ps (record `runs/place_k.rst`).
+* Coverage 97.5% of lines and 97.1% of branches, in CI (`make test`);
+  mutants 93.3% of 30 and 100% of 20 in control logic (`sig-n3`).
+* Placement within about 5% of every period at SS on the RTL of commit
+  64931db (`place_k`): clk_smp -37.6 ps, clk_half +10.0 ps, clk_qtr
+  +182.7 ps against -42, -83 and -167 ps (record `runs/place_k.rst`). The
+  current RTL misses clk_smp at placement (below).
 * CI (`.ci/run`, `make -j2 ci`) on a clean clone with an empty HOME: exit 0
   in 1,488 s (24.8 min) at commit 385be90 and in 1,833 s (30.6 min) at
   commit 6186866, against the 20-minute aim; synthesis alone takes about
@@ -99,17 +103,30 @@ Open (each stands in `signoff/pending` with its figure, from `route_j`):
   one invocation; its stages and checks were run one by one on `route_j`.
 * The block is 98,608 routed cells (`route_j`) against the plan's 50,000.
 
-Surviving mutants (answered by reasoning, not by a test):
+Surviving mutants (run `sig-n3`, whose mutants check reads "28 of 30 caught (1 others proved equivalent, 1 set aside)"):
 
-* `dpd_solver_branch.sv:143`, the own-table write mask for `G1`: at `TAPS = 1`
-  a `TBL_DATA` write to `G1` is refused, so no input reaches the mask.
-* `dpd_correlator_search.sv:29`, bit 7 of lane A's magnitude stuck at 1: it
-  shows in `SEARCH_PEAK` only when the low byte carries.
-* `dpd_clock_gate.sv:9`, the correlator's clock-gate enable stuck at 1: it
-  only saves power.
-* `dpd_solver.sv:356`, `!delay_valid` stuck at 0 in the accumulation state:
-  that state is entered only after a successful search or a swap, both with
-  `delay_valid` set, so the term is redundant.
+* `dpd_solver_branch.sv:143`, the own-table write-mask select stuck at 0.
+  At `TAPS = 1` a `TBL_DATA` write to `G1` is refused, so a software write
+  reaches a branch only as an own-table `G0` write or a cross-table write.
+  A cross-table write changes the mask register, but the own write enable
+  is low on that edge, and every own-table write loads the mask again.
+  `make solver-proof` proves by k-induction that no software write reaches
+  a branch as `G1` and that an own-table write never carries the `G1` mask.
+* `dpd_clock_gate.sv:9`, the correlator's clock-gate enable stuck at 1:
+  `clk_corr` then also runs while the correlator is idle, which costs only
+  power. No port shows `clk_corr`. While the correlator is idle its load,
+  accumulate, entry and peak enables are low, and the pipeline registers
+  without an enable are refilled before each operation uses them. This rests
+  on reading and simulation (the mutant, and a copy that feeds those
+  registers random values while idle, pass all twelve bench runs), not on a
+  proof.
+
+The mutant `dpd_solver.sv:356` (`!delay_valid` stuck at 0), a survivor of
+earlier runs, was proved equivalent by the mutants check in `sig-n3`, and
+`make solver-proof` proves that the accumulation state never holds an
+invalid delay. A bench check added to
+the `muted` run (`SEARCH_PEAK` with branch A silent) catches
+`dpd_correlator_search.sv:29`.
 
 ## Targets and results
 
@@ -118,8 +135,8 @@ Surviving mutants (answered by reasoning, not by a test):
 | transmit in to DAC out, both branches | at most 12 cycles, equal | 10 and 10 | bench, `+test=workload` |
 | window accumulation | at most 22,528 `clk_half` cycles | 10,240 | bench, `+test=workload` |
 | bench on RTL and netlists | 12 runs pass | pass on RTL, synthesized and final netlist | `route_j` (`signoff-j`); RTL of 64931db: `sig-k-rtl` |
-| coverage | 90% lines and branches | 97.4% and 96.9% | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 | 90% and 100% (four survivors, below) | `route_j` (`signoff-j`), `sig-k-rtl` |
+| coverage | 90% lines and branches | 97.5% and 97.1% | `sig-n3` (RTL 2d11bcc) |
+| mutants | 85% of 30, 70% of 20 | 93.3% and 100% (two survivors, below) | `sig-n3` (RTL 2d11bcc) |
 | dividers in a fixed phase, swap in each `clk_qtr` phase | pass | pass | `make phase` |
 | no unknown control output after reset | pass | pass | `make xcheck` |
 | starting utilization | 54% | 54.3% | `place_e8_split`, commit 5e913b3 |
@@ -162,7 +179,8 @@ clock report used the parasitics of the flow's final report.
 
 The project needs the machine's `signoff` command (the sign-off), Yosys with
 read_slang, OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`) with the ASAP7
-platform, Verilator 5, Icarus Verilog 13, Python 3 with NumPy, and GNU make.
+platform, Verilator 5, Icarus Verilog 13, SymbiYosys with Yices, Python 3
+with NumPy, and GNU make.
 Only SIGNOFF PASS from `signoff run signoff/dpd.toml` is signed off.
 
 ## Commands
@@ -172,6 +190,8 @@ Only SIGNOFF PASS from `signoff run signoff/dpd.toml` is signed off.
 | `make -j2 ci` | the landing checks, as CI runs them (`.ci/run`): simulations and the layout part side by side; CI places without the placer's timing-driven and routability-driven passes |
 | `make test` | `signoff run signoff/dpd.toml --only lock,design,bench,coverage,mutants` |
 | `make cases` | regenerates the bench scripts from the model |
+| `make model-test` | the reference model's own checks |
+| `make solver-proof` | k-induction proof of two solver invariants, with two self-test tasks that must fail |
 | `make phase`, `make xcheck` | phase simulation and four-state simulation, each with a `-selftest` target that must fail on a bad input |
 | `make scan-shift` | scan shift simulation through all 16 chains of the netlist written from `SCAN_ODB` (placed database by default), with a `-selftest` target that must fail on a cut chain |
 | `make synth`, `make place` | flow through synthesis or detailed placement into `build/flow/` |
