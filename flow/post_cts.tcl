@@ -3,10 +3,11 @@
 #    tree whose driver is nearest (pre_cts.tcl took them off).
 # 2. The dividers and the clock muxes' bypass inputs move to the clk_smp
 #    root, ahead of the clk_smp tree, so that a divided tree starts from the
-#    root instead of from a leaf.
-# 3. Delay buffers at the tree roots match the mean insertion delay of the
-#    three sample-side clocks, and the bypass inputs move onto the clk_smp
-#    balance chain for shift mode (clock_balance.tcl).
+#    root instead of from a leaf. The clock gates join their divided trunk.
+# 3. Delay buffers match the gated and free branches of each divided
+#    trunk, then the mean insertion delay of the three sample-side clocks,
+#    and the bypass inputs move onto the clk_smp balance chain for shift
+#    mode (clock_balance.tcl).
 # 4. Every signal port gets its buffer; the scan enable and the test mode
 #    nets get their repair.
 # 5. The port budgets count from the tree's mean arrival, so the
@@ -118,11 +119,31 @@ foreach {inst_name pin} {
   }
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
+  if {$net eq "NULL" && [lsearch -index 0 $::root_clock_pins $inst_name] >= 0} {
+    $iterm connect $port_net
+    continue
+  }
   if {$net eq "NULL" || [[tree_root $net] getName] ne [$port_net getName]} {
     error "post_cts: $inst_name/$pin is not on the clk_smp tree"
   }
   $iterm disconnect
   $iterm connect $port_net
+}
+
+# The clock gates go back onto their clock's mux output, so that the trunk
+# driver below takes them beside the trees' roots.
+foreach entry $::root_clock_pins {
+  lassign $entry inst_name pin net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    continue
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "post_cts: clock net $net_name of $inst_name/$pin is gone"
+  }
+  $iterm connect $net
+  puts "post_cts: $inst_name/$pin on $net_name"
 }
 
 # The tree step moves the clock muxes back toward their loads: they return

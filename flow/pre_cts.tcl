@@ -39,6 +39,49 @@ foreach inst $clock_cells {
 puts "pre_cts: [llength $clock_cells] divider and clock mux cells beside the clk_smp pin"
 detailed_placement
 
+# The cells ahead of the divided trees take their SLVT flavour: the divider
+# flop, the mux and the gate sit in series before every divided register,
+# and at SS the RVT divider alone took 98 ps of clock to output (run
+# route_k).
+foreach {name master_name} {
+  u_clocks.u_half_div        DFFASRHQNx1_ASAP7_75t_SL
+  u_clocks.u_qtr_div         DFFASRHQNx1_ASAP7_75t_SL
+  u_clocks.u_half_mux.u_mux  AO22x2_ASAP7_75t_SL
+  u_clocks.u_qtr_mux.u_mux   AO22x2_ASAP7_75t_SL
+  u_clocks.u_corr_gate.u_icg ICGx2_ASAP7_75t_SL
+  u_clocks.u_solve_gate.u_icg ICGx2_ASAP7_75t_SL
+} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "pre_cts: no instance $name"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master_name]
+}
+
+# The dividers' and the clock gates' clock pins leave the clock nets while
+# the tree is built, and post_cts.tcl puts them on the root and on the
+# divided trunks. Left on, the tree builder split each divided clock into a
+# register tree under one more buffer level and a branch to the gate two
+# buffers deep, and then padded the register tree with delay buffers to
+# match that branch (run route_k: 113 ps ahead of the clk_half registers).
+# The gated nets are named in CTS_ARGS, so that they still get a tree.
+set ::root_clock_pins {}
+foreach {name pin} {
+  u_clocks.u_half_div         CLK
+  u_clocks.u_qtr_div          CLK
+  u_clocks.u_corr_gate.u_icg  CLK
+  u_clocks.u_solve_gate.u_icg CLK
+} {
+  set iterm [[$block findInst $name] findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "pre_cts: $name/$pin is unconnected"
+  }
+  lappend ::root_clock_pins [list $name $pin [$net getName]]
+  $iterm disconnect
+}
+puts "pre_cts: [llength $::root_clock_pins] divider and gate clock pins off the clock nets"
+
 # The macros' clock pins leave the clock nets while the tree is built, so
 # that the tree builder makes no separate macro tree. post_cts.tcl hangs
 # each of them on the nearest leaf net of its own clock's register tree.
