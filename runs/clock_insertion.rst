@@ -156,6 +156,24 @@ feedback port registers (``u_capture.fb_b_q[23]``, -25.6 ps). With both
 corners loaded a divided clock takes the slow corner's latency up to its
 divider at the fast corner too, so these are not sign-off figures.
 
+Global route of ``clk-2`` (``do-5_1_grt``, 2 threads, 25 min 52 s) had no
+overflow and no antenna violation, with 641,527 um of wire. Timing with
+global-route parasitics, one corner a session, against ``route_k``'s
+figures in the run record of ``route_j``:
+
+========================= ========================= =========================
+figure                    ``route_k``               ``clk-2``
+========================= ========================= =========================
+setup WNS and TNS at SS   -50.7 ps, -976.6 ps       -49.5 ps, -1,410.2 ps
+worst clk_smp setup, SS   -30.2 ps (swap counter)   -29.4 ps (``u_capture.fb_b_q[1]``)
+hold at SS and FF         +21.2 ps, +1.9 ps         +12.2 ps, -2.5 ps (1 miss)
+========================= ========================= =========================
+
+The worst setup path is still the correlator's basis stage on clk_half
+(``u_correlator.u_lane_a.u_basis.q3_5_re[13]``), and the swap counter
+follows at -25.1 ps. The FF hold miss is one scan hop into
+``u_swap.cap_offset_q[16]``.
+
 The same trace on ``clk-2``'s tree database, mean over the sinks, in ps:
 
 =============================== ========= ========== =========
@@ -184,10 +202,11 @@ Open and not run
   stay within reach of the divided clocks for the crossing pairs. clk_qtr's
   register tree starts behind a 58 ps wire from the trunk at the east edge
   to the tree's root, which a repeater could shorten; we did not try it.
-* Global route, detailed route, extraction and the sign-off run were not
-  run on ``clk-2``, so every figure here rests on placement parasitics.
+* Detailed route, extraction and the sign-off run were not run on
+  ``clk-2``, so the clock figures rest on placement parasitics.
   ``route_k`` measured this way read 564.0 ps for clk_smp at SS where
-  ``route_j``'s extracted final database read 533.2 ps.
+  ``route_j``'s extracted final database read 533.2 ps. ``clk-1`` went no
+  further than the tree step.
 * The swapped divider flops, muxes and gates differ from the cells that the
   RTL names. Sign-off's equivalence check is meant to take sizes and clock
   gates, but it was not run on this netlist.
