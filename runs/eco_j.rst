@@ -71,8 +71,11 @@ Detailed route of the patch
 ---------------------------
 
 A detailed route of the whole block on this database passed 9.8 GB one
-minute into its first iteration (4 threads) and was stopped there, before
-it was seen whether it keeps the routed nets; ``route_j``'s own detailed
+minute into its first iteration (4 threads) and was stopped there. A second
+try on the hold session's database (130 nets without wires, 4 threads,
+beside a sign-off run of another build) spent 16 minutes on pin access,
+reached 20.4 GB three minutes into its first iteration, at 10%, and was
+stopped there too; ``route_j``'s own detailed
 route peaked at 31.9 GB. The patch session therefore routes the open nets
 in a cut-out copy: every net with a shape near their pins keeps its wires
 as special wiring, taken off its pins, which the router avoids but does not
