@@ -57,6 +57,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# Design repair leaves 10% of the 320 ps slew limit, because one 70-load
+# buffer of the placement repair reached 343.6 ps at SS in the routed layout
+# of the first clean-checkout run (release_1).
+export SLEW_MARGIN = 10
+
 # CLOCK TREE
 # Port budgets follow the built tree, so the constraints are read again
 # before timing repair instead of letting the tree step repair.
