@@ -17,3 +17,4 @@ place_k,detailed placement,88509,12008,-37.6,-709.5,-11.9,,,"ideal clocks; commi
 route_k,global route,,,-50.7,-976.6,1.9,0,,"placement of place_k, flow scripts 385be90; cts_setup -41.6 ps; at global route clk_half -50.7, clk_smp -30.2 (swap counter), hold met at SS (+21.2) and FF (+1.9); 6357 functional hold buffers; not routed"
 place_n,detailed placement,88086,11991,-79.1,-2137.6,-11.9,,,"ideal clocks; commit e64b4e4 (registered alignment flags, registered feedback pick); clk_smp -51.1 clk_half -79.1 (pick register through the window multiplexers to t1) clk_qtr +205.1 pclk +4157.6; superseded by 2d11bcc"
 place_o,detailed placement,87296,11949,-54.0,-1665.1,-11.6,,,"ideal clocks; commit 2d11bcc (registered feedback sample in the lanes); clk_smp -54.0 (branch B cross-term multiplier, u_cross.imag_low_carry to imag_low) clk_half -10.9 (basis t2 to y2_im) clk_qtr +212.7 pclk +4155.9"
+release_1,routed and GDS; whole sign-off; own checks,97754,12943,-27.1,-63.8,-14.2,0,0,"make signoff FLOW_CORES=12 SIGNOFF_CORES=12 from a clean clone of commit 4c6404e (RTL 64931db, tree step de849a8/445d8d8); placement as place_k; cts_setup -39.8 ps; detailed route 0 violations in 1 h 23 min on 12 threads (32.6 GB); SIGNOFF FAIL, 23 pass: electrical slew 343.6 ps behind one placement buffer, setup -27.1 ps (swap counter), hold -14.2 ps at FF (feedback port), IR 10.18%/7.90%, clock slew 97.3 ps at TT; clock report insertion 516.6/547.7/491.2, crossing 41.8 ps at SS; SLVT 10.7%; scan shift 16 chains pass; power 69.3 mW"

@@ -14,22 +14,29 @@ registers are 32-bit APB.
 ![routed block](runs/routed.png)
 
 The picture shows the routing metals (M2 to M9) of the routed block of run
-`route_j` (RTL 67b063a, flow scripts of commit 385be90).
+`release_1`, the first `make signoff` from a clean checkout (commit
+4c6404e: RTL 64931db, tree step of commits de849a8 and 445d8d8).
 
 ## Status
 
-Not signed off. The latest whole run of the sign-off command on a routed
-block, run `route_j` (record `runs/route_j.rst`, sign-off run `signoff-j`,
-figures in `runs/signoff.csv`, written by `signoff run --record`), ended in
-SIGNOFF FAIL with 21 checks passed; structure, equiv, parasitics and
-gatesim failed only on their pending rows from `route_h`, which no longer
-fail and are removed; slack failed, and ir and clocks stand open on their
-pending rows. Figures come from the runs named in each row (run table
-`runs/runs.csv`, records in `runs/`). `route_j` carries the RTL of commit
-67b063a and the flow scripts of commit 385be90 with the sign-off
-configuration of the same commit; `place_k` and `route_k` carry the RTL of
-commit 64931db. Later commits (de849a8, 445d8d8, 5b3dbc2) change the tree
-step and the floorplan check and have not been through a routed run.
+Not signed off. `make signoff` has been run once from a clean checkout, in
+one invocation (run `release_1`, commit 4c6404e, record
+`runs/release_1.rst`): synthesis to GDS in about 4 hours on 12 threads,
+then the sign-off command (`-j 12 --record`, figures in
+`runs/signoff.csv`) and the own checks, 4 h 51 min in all. The command
+ended in SIGNOFF FAIL with 23 checks passed: electrical failed (slew behind
+one placement buffer), and slack, ir and clocks failed only on their
+pending rows. Of the own checks, the clock report failed (insertion delay,
+crossing pairs at SS); SLVT share, floorplan and scan targets, phase, scan
+shift and four-state simulations passed.
+
+Later commits have not been through a routed run: the RTL changes
+e64b4e4 and 2d11bcc (placed, `place_o`), the power grid 9dfebfa (judged by
+the sign-off ir check on a trial copy of `route_j`'s layout), the tree step
+a62fa7a (taken through global route on `place_k`'s placement), the slew
+margin 813b1d8 and the ECO stage (`make eco`, not complete, below). Figures
+come from the runs named in each row (run table `runs/runs.csv`, records in
+`runs/`).
 
 RTL freeze: commit 2f87111. After it, an RTL change needs a reason from a
 report, a review or a failing test. The three last RTL changes before it each
@@ -63,45 +70,55 @@ Closed:
   +182.7 ps against -42, -83 and -167 ps (record `runs/place_k.rst`). The
   current RTL misses clk_smp at placement (below).
 * CI (`.ci/run`, `make -j2 ci`) on a clean clone with an empty HOME: exit 0
-  in 1,488 s (24.8 min) at commit 385be90 and in 1,833 s (30.6 min) at
-  commit 6186866, against the 20-minute aim; synthesis alone takes about
-  8 minutes of it.
-* Flow from RTL to a routed, filled GDS (`route_j`): no global-route
-  overflow, 0 detailed-route violations (1 h 41 min on 10 threads). On
-  `route_j` the sign-off command passes lock, placement, size, structure, design,
-  grid, bench, coverage, equiv, crossings, electrical (slew, capacitance,
-  fanout, port buffers), parasitics, corners, lvs, macros, constrained,
-  exceptions, sdc, power, routing, gatesim, drc (judged rules, on 68 of
-  the 340 windows that the command draws), mutants, rtl and goals.
+  in 1,415 s (23.6 min) at commit 676b072 and 1,300 s at commit 7d2c526,
+  against the 20-minute aim. CI now also runs the model's own checks and the
+  solver proof.
+* `make signoff` from a clean checkout in one invocation (`release_1`):
+  routed, filled GDS at full size, global route without overflow, detailed
+  route with 0 violations (1 h 23 min on 12 threads, 32.6 GB). The sign-off
+  command passes placement, size, design, structure, bench, coverage, grid,
+  crossings, equiv, macros, parasitics, corners, lvs, exceptions,
+  constrained, sdc, gatesim, power, mutants, drc, routing, rtl and goals.
 * Phase, four-state and scan shift simulations, the floorplan and scan
   target check, the clock report and the SLVT share check, each seen to fail
-  on a bad input. On `route_j` the scan shift simulation passes all 16
-  chains (8,703 flops), the SLVT share is 10.2% (10,055 of 98,608 cells) and the floorplan and scan target check
-  passes with the chain trace of commit 5b3dbc2 (it failed with the script of
-  `route_j`'s commit, which did not look through the hold repair's HB
-  delay buffers on scan port nets).
+  on a bad input. On `release_1` the scan shift simulation passes all 16
+  chains (8,765 flops), the SLVT share is 10.7% (10,425 of 97,754 cells)
+  and the floorplan and scan target check passes.
 
-Open (each stands in `signoff/pending` with its figure, from `route_j`):
+Open (each stands in `signoff/pending` with its figure, from `release_1`):
 
-* Setup at SS in func: -18.3 ps on 10 endpoints, the correlator's basis
-  stage on clk_half (worst), and -3.0 ps on the swap counter. TT and FF
-  met; shift met.
-* Hold at FF: -3.2 ps on 6 endpoints in func and shift, five write-data
-  inputs of the capture macro `u_cap_a` and one scan hop (-0.7 ps); SS and
-  TT met.
-* Clock slew: 83.1 ps at TT against 60 on one register pin beside the
-  capture macro `u_cap_b`, whose clock pin shares that leaf; fixed in the
-  scripts (de849a8), not yet through a run.
-* Static IR drop at SS: 10.3% on VDD and 8.0% on VSS against 3%, worst at
-  the table register file `u_tbl_cross_a`.
-* Clock insertion at SS (clock report): 533.2 / 504.9 / 505.9 ps against
-  350 / 420 / 420 ps in func; skew within each clock at most 45.8 ps
-  passes; crossing pairs up to 53.7 ps apart at SS and 42.1 ps at TT
-  against 40 (34.5 ps at FF passes); the balance fix of commit 445d8d8 has
-  not been through a run.
-* `make signoff` has not yet been run end to end from a clean checkout in
-  one invocation; its stages and checks were run one by one on `route_j`.
-* The block is 98,608 routed cells (`route_j`) against the plan's 50,000.
+* Setup at SS in func: -27.1 ps on 8 endpoints, the swap counter (worst),
+  the sample counter and two feedback port registers. The registered
+  alignment flags of commit e64b4e4 answer the swap counter, not yet routed.
+  The correlator's basis stage (-18.3 ps in `route_j`) no longer misses.
+* Hold at FF: -14.2 ps in func (3 endpoints) and -6.0 ps in shift (2) on
+  the feedback port `fb_b_data[0]` into the capture registers; SS and TT
+  met.
+* Slew: 22 pins up to 343.6 ps against 320 behind one 70-load placement
+  buffer; commit 813b1d8 gives design repair a 10% margin.
+* Clock slew: 97.3 ps at TT against 60 on one correlator register that
+  hangs on an inner net of the `clk_corr` tree.
+* Static IR drop at SS: 10.18% on VDD and 7.90% on VSS against 3% at
+  `u_tbl_cross_a`. The grid of commit 9dfebfa gave 2.57% and 2.52% in the
+  sign-off ir check on a trial copy of `route_j`'s layout with only the
+  grid rebuilt (record `runs/ir_grid.rst`); its routing cost is not known.
+* Clock insertion at SS (clock report): 516.6 / 547.7 / 491.2 ps against
+  350 / 420 / 420 ps in func; crossing pairs up to 41.8 ps apart at SS
+  against 40 (29.5 at TT and 24.2 at FF pass); skew at most 66.3 ps
+  passes. The tree step of commit a62fa7a gave 363.5 / 360.3 / 383.7 ps
+  and 28.2 ps at the tree step on `place_k`'s placement (record
+  `runs/clock_insertion.rst`): clk_smp still misses by 13.5 ps there.
+* Placement of the current RTL (`place_o`, commit 2d11bcc): clk_smp
+  -54.0 ps against -42 on branch B's cross-term multiplier, which the RTL
+  changes do not touch (`place_k` had -37.6 ps on branch A's).
+* The ECO stage (`make eco`, record `runs/eco_j.rst`) repairs setup at SS
+  and hold at FF on `route_j`'s database in sessions of one corner each
+  (session figures +3.2 ps and +3.3 ps), but its route of the changed nets
+  has not completed: a whole-block detailed route grows like a full route
+  (20.4 GB at 10% of its first pass), and the cut-out patch route left 326
+  violations after its first pass. `make signoff` does not call it.
+* The block is 97,754 cells in `release_1` (the SLVT share check's count)
+  against the plan's 50,000.
 
 Surviving mutants (run `sig-n3`, whose mutants check reads "28 of 30 caught (1 others proved equivalent, 1 set aside)"):
 
@@ -134,27 +151,27 @@ the `muted` run (`SEARCH_PEAK` with branch A silent) catches
 |---|---|---|---|
 | transmit in to DAC out, both branches | at most 12 cycles, equal | 10 and 10 | bench, `+test=workload` |
 | window accumulation | at most 22,528 `clk_half` cycles | 10,240 | bench, `+test=workload` |
-| bench on RTL and netlists | 12 runs pass | pass on RTL, synthesized and final netlist | `route_j` (`signoff-j`); RTL of 64931db: `sig-k-rtl` |
+| bench on RTL and netlists | 12 runs pass | pass on RTL, synthesized and final netlist | `release_1` (RTL 64931db); RTL of 2d11bcc: `sig-n3` |
 | coverage | 90% lines and branches | 97.5% and 97.1% | `sig-n3` (RTL 2d11bcc) |
 | mutants | 85% of 30, 70% of 20 | 93.3% and 100% (two survivors, below) | `sig-n3` (RTL 2d11bcc) |
 | dividers in a fixed phase, swap in each `clk_qtr` phase | pass | pass | `make phase` |
 | no unknown control output after reset | pass | pass | `make xcheck` |
 | starting utilization | 54% | 54.3% | `place_e8_split`, commit 5e913b3 |
-| placed cells | about 50,000 | 88,509 placed, 98,608 routed | `place_k`, `route_j` |
-| clk_smp WNS at placement | at least -42 ps | -37.6 ps | `place_k`, commit 64931db |
-| clk_half WNS at placement | at least -83 ps | +10.0 ps | `place_k`, commit 64931db |
-| clk_qtr WNS at placement | at least -167 ps | +182.7 ps | `place_k`, commit 64931db |
-| SLVT share | at most 35% of cells | 10.2% | `route_j` |
-| setup, both modes, SS/TT/FF | no violation | -18.3 ps (func SS, 10 endpoints); the rest met | `route_j` (`signoff-j`) |
-| hold, both modes, SS/TT/FF | no violation | -3.2 ps at FF in func and shift (6 endpoints); SS and TT met | `route_j` (`signoff-j`) |
-| insertion delay at SS | 350 / 420 / 420 ps | 533.2 / 504.9 / 505.9 ps (func) | clock report on `route_j` |
-| skew within each clock | 80 ps | at most 45.8 ps | clock report on `route_j` |
-| crossing latency match | 40 ps | 53.7 ps at SS, 42.1 at TT, 34.5 at FF | clock report on `route_j` (`route_h`: 20.2 at SS) |
-| routing | no overflow, no violation | 0 and 0 | `route_j` |
-| static IR drop at SS | at most 3% per rail | 10.3% VDD, 8.0% VSS | `route_j` (`signoff-j`) |
-| power on the bench workload | figure | 69.1 mW (estimate) | `route_j` (`signoff-j`) |
-| DRC, LVS | clean | DRC clean in the judged rules on 68 of 340 windows, LVS pass | `route_j` (`signoff-j`) |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL, 21 checks pass; slack fails, ir and clocks open | `route_j` (`signoff-j`) |
+| placed cells | about 50,000 | 88,509 placed, 97,754 routed; 87,296 placed on the current RTL | `release_1`, `place_o` |
+| clk_smp WNS at placement | at least -42 ps | -37.6 ps (RTL 64931db); -54.0 ps on the current RTL | `place_k` and `release_1`; `place_o` (2d11bcc) |
+| clk_half WNS at placement | at least -83 ps | +10.0 ps (RTL 64931db); -10.9 ps on the current RTL | `place_k` and `release_1`; `place_o` (2d11bcc) |
+| clk_qtr WNS at placement | at least -167 ps | +182.7 ps (RTL 64931db); +212.7 ps on the current RTL | `place_k` and `release_1`; `place_o` (2d11bcc) |
+| SLVT share | at most 35% of cells | 10.7% | `release_1` |
+| setup, both modes, SS/TT/FF | no violation | -27.1 ps (func SS, 8 endpoints); the rest met | `release_1` |
+| hold, both modes, SS/TT/FF | no violation | -14.2 ps at FF in func (3 endpoints), -6.0 ps in shift (2); SS and TT met | `release_1` |
+| insertion delay at SS | 350 / 420 / 420 ps | 516.6 / 547.7 / 491.2 ps (func); 363.5 / 360.3 / 383.7 ps at the tree step with commit a62fa7a | clock report on `release_1`; on the tree database of `clk-2` (record `runs/clock_insertion.rst`) |
+| skew within each clock | 80 ps | at most 66.3 ps | clock report on `release_1` |
+| crossing latency match | 40 ps | 41.8 ps at SS, 29.5 at TT, 24.2 at FF | clock report on `release_1` (`route_j`: 53.7 at SS) |
+| routing | no overflow, no violation | 0 and 0 | `release_1` |
+| static IR drop at SS | at most 3% per rail | 10.18% VDD, 7.90% VSS; 2.57% and 2.52% with the grid of 9dfebfa on a trial copy of `route_j` | `release_1`; `trial-m3` (record `runs/ir_grid.rst`) |
+| power on the bench workload | figure | 69.3 mW (estimate) | `release_1` |
+| DRC, LVS | clean | DRC clean in the judged rules on 68 of 340 windows (31,090 markers in 20 rules that stock blocks break too, not judged), LVS pass | `release_1` |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL, 23 checks pass; electrical fails; slack, ir and clocks open | `release_1` |
 
 Figures through a macro rest on its typical-only view and are estimates. The
 clock report used the parasitics of the flow's final report.
