@@ -35,9 +35,11 @@ export ABC_AREA           = 0
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
-export CORE_UTILIZATION  = 54
-export CORE_ASPECT_RATIO = 0.8333
-export CORE_MARGIN       = 2
+# The outline is fixed at the frozen netlist: 54% starting utilization at a
+# 1.2:1 aspect with a 2 um margin gave this die and core, so a later RTL
+# change no longer moves the floorplan.
+export DIE_AREA  = 0 0 196.569 164.468
+export CORE_AREA = 2.052 2.160 194.562 162.270
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
 export FOOTPRINT_TCL        = $(FLOW_SCRIPTS)/pins.tcl

@@ -24,7 +24,15 @@ foreach line [split [read $config] \n] {
 }
 close $config
 
-foreach {name wanted} {CORE_UTILIZATION 54 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
+foreach name {DIE_AREA CORE_AREA} {
+  if {![dict exists $settings $name]} {
+    miss "flow setting $name is not set, so the outline follows the netlist"
+  } else {
+    pass "flow setting $name = [dict get $settings $name]"
+  }
+}
+
+foreach {name wanted} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
   if {![dict exists $settings $name] || [dict get $settings $name] ne $wanted} {
     miss "flow setting $name is not $wanted"
   } else {

@@ -102,6 +102,13 @@ value = "bench_latency_a_cycles - bench_latency_b_cycles"
 min = 0
 max = 0
 
+# TAPS = 1: 20 entries of 512 products, one product a cycle in each branch
 [[goal]]
 figure = "bench_window_cycles"
-max = 22528
+max = 10240
+
+# OUTLINE
+# The 1.2:1 outline at 54% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 32400
