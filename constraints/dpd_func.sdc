@@ -73,20 +73,25 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # TEST PORTS
 # The scan ports carry data in shift mode only. In functional mode each is
-# held to the clock of its chain, so that every scan input and output keeps a
-# check. The chains are numbered by clock name, so chain 15 is the only pclk
-# chain.
-set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay {*}$sample_clock -max 300 $scan_inputs
-set_input_delay {*}$sample_clock -min 0 $scan_inputs
-set_input_delay {*}$apb_clock -max 300 [get_ports {scan_in[15]}]
-set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[15]}]
-
-set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay {*}$sample_clock -max 300 $scan_outputs
-set_output_delay {*}$sample_clock -min 0 $scan_outputs
-set_output_delay {*}$apb_clock -max 300 [get_ports {scan_out[15]}]
-set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[15]}]
+# held to the clock of its chain at that clock's mean arrival, so that every
+# scan input and output keeps a check. Scan stitching numbers the chains by
+# clock name: 0 to 4 on clk_half, 5 to 9 on clk_qtr, 10 to 14 on clk_smp and
+# 15 on pclk.
+set half_clock [at_mean_arrival clk_half]
+set quarter_clock [at_mean_arrival clk_qtr]
+set chain_clocks [list \
+  $half_clock {0 1 2 3 4} \
+  $quarter_clock {5 6 7 8 9} \
+  $sample_clock {10 11 12 13 14} \
+  $apb_clock {15}]
+foreach {chain_clock chains} $chain_clocks {
+  foreach chain $chains {
+    set_input_delay {*}$chain_clock -max 300 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_clock -max 300 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
+  }
+}
 
 # RESETS
 # rst_n and presetn are asynchronous. Each is bounded to its reset

@@ -86,30 +86,13 @@ proc serpentine {units band_height} {
   return $result
 }
 
-# Chains per domain in proportion to its flops, at least one each
-set total 0
-dict for {clock insts} $domains {
-  incr total [llength $insts]
-}
-set shares {}
-set given 0
-dict for {clock insts} $domains {
-  set share [expr {max(1, int(floor($chain_count * [llength $insts] / double($total))))}]
-  dict set shares $clock $share
-  incr given $share
-}
-while {$given < $chain_count} {
-  set best ""
-  set best_load 0
-  dict for {clock insts} $domains {
-    set load [expr {[llength $insts] / double([dict get $shares $clock])}]
-    if {$load > $best_load} {
-      set best $clock
-      set best_load $load
-    }
-  }
-  dict incr shares $best
-  incr given
+# Chains per domain
+# Five chains for each synchronous clock and one for pclk, numbered by clock
+# name. The functional constraints hold each chain's ports to its clock by
+# this numbering, so a domain that is missing or new stops the flow.
+set shares {clk_half 5 clk_qtr 5 clk_smp 5 pclk 1}
+if {[lsort [dict keys $domains]] ne [lsort [dict keys $shares]]} {
+  error "scan domains [lsort [dict keys $domains]] do not match the chain table [dict keys $shares]"
 }
 
 # Moves one load of a scan output's tie cell onto the chain's last net
