@@ -5,3 +5,6 @@ export SKIP_REPORT_METRICS = 1
 # endpoints without moving the worst slack, so the routed run takes the
 # clock tree step's repair as it stands.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Slew and capacitance are repaired again on the global routes.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
