@@ -184,6 +184,24 @@ the `muted` run (`SEARCH_PEAK` with branch A silent) catches
 Figures through a macro rest on its typical-only view and are estimates. The
 clock report used the parasitics of the flow's final report.
 
+The DRC figure covers a sample of the block, not all of it. In `release_1`
+the sign-off command's drc check held the final GDS to the database over the
+whole die (no wire or cell missing) and then ran the flow's KLayout deck for
+ASAP7, 258 rules, on 68 of the die's 340 windows. The windows are the die cut
+20 by 17 (about 9.8 by 9.7 um, each read with a 0.6 um margin), and the
+command draws one fifth of them, scattered over the die (its `--seed` option
+draws another set). Of the 258 rules, 48 are rules that stock ASAP7 blocks
+break too, which the command counts but does not judge: the cell-level rules
+of the kit's cells, spacing rules of M4 to M7 and spacing, width and
+enclosure rules of M8 and M9 that the technology LEF does not give the
+router, and the via array rules under the supply straps. The 31,090 markers
+fall in 20 of them. The other 210 rules gave no marker. The
+figure leaves out the other 272 windows (four fifths of the area), the 48
+stock rules everywhere, the inside of the macros, which have no layout and
+are read as their LEF pins, and density, which the deck does not check. The
+router's own check, with the technology LEF's rules, covers the whole die and
+found no violation.
+
 ## Layout of the repository
 
 | folder | contents |
