@@ -1,0 +1,311 @@
+Predistorter integration notes
+==============================
+
+The predistorter is one flat hard block, ``dpd``, with eight SRAM macros
+and 97,754 standard cells in run ``release_1``. It takes the transmit samples on its west edge,
+drives the DAC and takes the feedback samples on its east edge, and has the
+APB and test ports on its south edge. The sample clock ``clk_smp`` enters on
+the east edge and the APB clock ``pclk`` on the south edge. The divided
+clocks, their bypass muxes and the reset synchronizers are inside the block.
+Signals stay on M2 to M7, and the supply pins are the block's M9 straps.
+
+These notes give what the top level needs to place, feed and time the block.
+The function and the derivations are in the *Predistorter specification* and
+the ports and registers in the *Predistorter interface*. Unless the text
+names another run, a figure comes from run ``release_1``, the first
+``make signoff`` from a clean checkout (commit 4c6404e). The block is not signed off, and the
+timing and power figures will change with the next routed run.
+
+Outline
+-------
+
+The die runs from (0, 0) to (196.569, 164.468) um, 32,329.3 um² at an aspect
+of 1.195. The core runs from (2.052, 2.160) to (194.562, 162.270) um, which
+leaves a margin of about 2 um on every side. Both are fixed in the flow
+settings, so an RTL change does not move the outline. The rows are the
+kit's 0.270 um rows on a 0.054 um site. How the outline follows from the
+1.2:1 aspect and 54% starting utilization is in the *Predistorter
+specification*, section *Floorplan*. In the final layout of ``release_1``
+the cells covered 12,943 um², and cells, taps and macros filled 57.2% of the
+core.
+
+Pins
+----
+
+Every signal pin sits on the die edge, on the M4 and M5 track grid (offset
+0.012 um, pitch 0.048 um). West and east pins are 0.096 by 0.024 um on M4,
+south pins 0.024 by 0.096 um on M5. The north edge has no pins. The team's
+pin order file gives the side and place of every bit. The table gives the
+groups and the stretch of edge that each took in ``release_1``.
+
+===== ===== ============================================= ==== =====================
+edge  layer group                                         pins span (um)
+===== ===== ============================================= ==== =====================
+west  M4    ``tx_a_data[23:0]``                           24   y 128.076 to 159.900
+west  M4    ``tx_valid``                                  1    y 125.676
+west  M4    ``tx_b_data[23:0]``                           24   y 91.452 to 123.276
+east  M4    ``dac_a_data[27:0]``                          28   y 126.924 to 160.044
+east  M4    ``dac_b_data[27:0]``                          28   y 90.396 to 123.468
+east  M4    ``clk_smp``, ``rst_n``                        2    y 88.476, 87.804
+east  M4    ``fb_a_data[23:0]``                           24   y 47.340 to 85.500
+east  M4    ``fb_b_data[23:0]``                           24   y 4.812 to 43.020
+south M5    ``pclk``, ``presetn``                         2    x 3.948, 4.860
+south M5    ``psel``, ``penable``, ``pwrite``,            47   x 5.772 to 89.196
+            ``paddr[11:0]``, ``pwdata[31:0]``
+south M5    ``prdata[31:0]``, ``pready``, ``pslverr``     34   x 90.108 to 120.204
+south M5    ``test_mode``, ``scan_en``                    2    x 121.116, 122.028
+south M5    ``scan_in[15:0]``, ``scan_out[15:0]``         32   x 122.940 to 192.636
+===== ===== ============================================= ==== =====================
+
+The four south macros stand on the core edge, so the south pins leave out
+the stretches under them and their 2 um halos (macros at x = 35.0 to 51.8,
+67.8 to 84.5, 125.1 to 141.8 and 157.8 to 174.6 um).
+
+Clocks
+------
+
+``clk_smp`` runs at 1.2 GHz (833.333 ps) in functional mode and at 100 MHz
+in shift mode. ``pclk`` runs at 100 MHz and is asynchronous to ``clk_smp``.
+The block makes ``clk_half`` and ``clk_qtr`` from ``clk_smp`` itself, so the
+top level delivers only the two port clocks. Both are timed with a
+``BUFx2_ASAP7_75t_R`` driving the pin, as every input is.
+
+Every port budget counts from the mean clock arrival at the block's port
+registers, and the top level matches the neighbours' trees to that arrival
+(*Predistorter specification*, section *Port budgets*). The sign-off
+command's clocks check of ``release_1`` measured it with extracted
+parasitics:
+
+============ ====== ============== ======== ======== ========
+clock        mode   port registers SS (ps)  TT (ps)  FF (ps)
+============ ====== ============== ======== ======== ========
+``clk_smp``  func   162            447.4    338.7    277.1
+``pclk``     func   78             383.6    303.3    257.3
+``clk_half`` func   10             461.8    344.0    277.8
+``clk_qtr``  func   10             439.5    333.3    274.1
+``clk_smp``  shift  260            456.3    348.2    286.9
+============ ====== ============== ======== ======== ========
+
+The ``clk_smp`` port registers lie within 30.0 ps of their mean at SS, 28.9
+ps at TT and 29.0 ps at FF. The ``clk_half`` and ``clk_qtr`` port registers
+are the first and last flops of scan chains, whose ports are used in shift
+mode only.
+
+The clock report of ``release_1`` gives the whole trees, from the
+``clk_smp`` pin to the earliest and the latest register or macro clock pin,
+with the parasitics of the flow's final report. Insertion counts from the
+``clk_smp`` pin, so a divided clock's includes its divider.
+
+============ ====== ================ ================ ================
+clock        limit  SS (ps)          TT (ps)          FF (ps)
+============ ====== ================ ================ ================
+``clk_smp``  350    463.6 to 516.6   348.6 to 396.1   283.0 to 328.5
+``clk_half`` 420    481.4 to 547.7   355.3 to 413.3   284.2 to 338.1
+``clk_qtr``  420    454.7 to 491.2   345.1 to 377.6   283.5 to 314.5
+``pclk``     none   403.6 to 412.6   319.0 to 327.7   270.3 to 279.3
+============ ====== ================ ================ ================
+
+In shift mode the same trees carry ``clk_smp``. Their latest pins at SS are
+at 516.6, 569.9, 491.7 and 463.6 ps, in the order of the table. The insertion at SS misses the
+specification's limits. The tree step of commit a62fa7a gave 363.5, 360.3
+and 383.7 ps at the tree step of run ``clk-2`` and has not yet been routed,
+so every figure in this section will change with the next routed run. The
+neighbour trees must be matched to the run that is handed over.
+
+Port budgets
+------------
+
+Budgets are given against the mean arrival above. The *Predistorter
+specification*, section *Port budgets*, derives what each leaves inside the
+block. Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output
+loaded with 4 fF, so a longer top-level wire comes out of the outside's
+share.
+
+Functional mode (``test_mode`` and ``scan_en`` held at 0):
+
+=============================================== ============ ============== ==============
+ports                                           clock        input max, min output max, min
+=============================================== ============ ============== ==============
+``tx_a_data``, ``tx_b_data``, ``tx_valid``      ``clk_smp``  330 ps, 0
+``fb_a_data``, ``fb_b_data``                    ``clk_smp``  540 ps, 0
+``dac_a_data``, ``dac_b_data``                  ``clk_smp``                 540 ps, 0
+``psel``, ``penable``, ``pwrite``, ``paddr``,   ``pclk``     5 ns, 0
+``pwdata``
+``prdata``, ``pready``, ``pslverr``             ``pclk``                    5 ns, 0
+``scan_in[k]``, ``scan_out[k]``                 chain k's    300 ps, 0      300 ps, 0
+=============================================== ============ ============== ==============
+
+The resets are asynchronous and have no budget outside the block. Inside,
+the wire from ``rst_n`` to its synchronizer is bounded to 833 ps and that
+from ``presetn`` to 10 ns, with no hold check.
+
+Shift mode (``test_mode`` held at 1, ``clk_smp`` at 10 ns): every data input,
+``scan_in`` and ``scan_en`` included, has 3 ns and 0, every output 3 ns and
+0, and both reset wires are bounded to 10 ns inside the block.
+
+Note that ``release_1`` held the scan ports of chains 0 to 14 to
+``clk_smp`` in functional mode. The constraints now hold each chain's ports
+to its own clock (table under *Scan*).
+
+Resets
+------
+
+``rst_n`` (east edge) resets the three synchronous clock domains and the
+dividers, and ``presetn`` (south edge) the APB side of the register file.
+Both are low active, asserted asynchronously and at least 20 ns long. The order and the reasons are in
+the *Predistorter specification*, section *Resets*. For the top level:
+
+* ``rst_n`` is released through a synchronizer on ``clk_smp``, so
+  ``clk_smp`` must run while it rises. The core leaves reset about 11
+  ``clk_smp`` cycles later, and until then the DAC ports are zero.
+* ``presetn`` is released through a synchronizer on ``pclk``, so ``pclk``
+  must run while it rises.
+* No order between the two resets is needed, and either may be asserted
+  alone. Software waits for ``CORE_STATUS`` bit 0 before it uses a core
+  register (*Predistorter interface*, section *APB*).
+* ``test_mode`` must be 0 in functional operation, because it holds the
+  reset synchronizers and dividers inactive.
+
+Power
+-----
+
+The supply pins are the block's M9 straps: nine VDD and nine VSS, 1.6 um
+wide, over the full core height (y = 2.160 to 162.270 um). The VSS straps
+are centred at x = 4.052 + 21.6 k um and the VDD straps at
+x = 6.152 + 21.6 k um, for k = 0 to 8.
+
+The chip grid's bumps stand about 50 um apart for each rail, and each must
+land on the nearest M9 strap of its rail. The sign-off drop analysis feeds
+the block at these points only (1.6 um squares on M9), as the specification
+sets them (*Predistorter specification*, section *Power grid*):
+
+====== =========================================== ==================
+rail   x (um)                                      y (um)
+====== =========================================== ==================
+VDD    27.752, 70.952, 114.152, 157.352            30, 80 and 130
+VSS    4.052, 47.252, 90.452, 133.652, 176.852     30, 80 and 130
+====== =========================================== ==================
+
+A chip grid that lands elsewhere on the straps changes the drop, which must
+then be analysed again.
+
+* Power on the bench workload at SS is 69.3 mW (estimate), about 110 mA per
+  rail at 0.63 V. Of it, 46.1 mW is in the macros.
+* The static drop limit is 3% of the supply per rail at SS, measured from
+  the feed points. The chip grid's own drop to the bumps adds to it and is
+  the top level's share.
+* ``release_1`` has 10.18% on VDD and 7.90% on VSS at ``u_tbl_cross_a``,
+  with the grid of commit f4f8171. The grid of commit 9dfebfa gave 2.57% and
+  2.52% on a trial copy of ``route_j``'s layout (run ``trial-m3``) and has
+  not yet been through a flow run. Its M9 straps are those above.
+
+Routing layers and keep-outs
+----------------------------
+
+* Signals route on M2 to M7. In ``release_1`` they took 494 mm of wire:
+  131.0 mm on M2, 207.9 on M3, 89.8 on M4, 36.3 on M5, 28.5 on M6 and 0.7 on
+  M7, and none above M7.
+* The grid has rails on M1 and M2 and straps on M5, M6, M7, M8 and M9, each
+  layer joined to the next. With the grid of commit 9dfebfa, M8 carries
+  eight 2 um straps in every 25 um (``release_1`` had 1.6 um straps every
+  21.6 um). No layer up to M8 is therefore free over the block, and the top
+  level does not route over it. M9 holds only the supply straps.
+* Each macro has a 2 um halo of hard placement blockage, and every macro
+  pin edge has a channel of at least 15 um. Both are inside the core.
+* The block needs no keep-out outside its die.
+
+Macros
+------
+
+======================= ====================== ============== =================== ====== ==========================
+instance                macro                  size (um)      lower left (um)     orient clocks
+======================= ====================== ============== =================== ====== ==========================
+``u_tbl_own_a``         ``fakeregfile_128x64`` 8.36 x 33.60   (40.554, 128.544)   R0     read clk_smp, write clk_qtr
+``u_tbl_own_b``         ``fakeregfile_128x64`` 8.36 x 33.60   (40.554, 91.008)    R0     read clk_smp, write clk_qtr
+``u_tbl_cross_a``       ``fakeregfile_64x64``  8.36 x 28.00   (48.924, 134.208)   MY     read clk_smp, write clk_qtr
+``u_tbl_cross_b``       ``fakeregfile_64x64``  8.36 x 28.00   (48.924, 96.672)    MY     read clk_smp, write clk_qtr
+``u_cap_a``             ``fakeram_256x128``    16.72 x 84.00  (157.842, 2.160)    R0     clk_half
+``u_cap_b``             ``fakeram_256x128``    16.72 x 84.00  (125.118, 2.160)    R0     clk_half
+``u_cov_a``             ``fakeram7_128x64``    16.72 x 21.60  (35.046, 2.160)     MY     clk_qtr
+``u_cov_b``             ``fakeram7_128x64``    16.72 x 21.60  (67.770, 2.160)     R0     clk_qtr
+======================= ====================== ============== =================== ====== ==========================
+
+In the layout each instance is ``u_macro`` inside the wrapper named above.
+The kit gives these macros a typical Liberty view only and no layout, which
+makes several figures estimates:
+
+* Timing through a macro uses the typical view at every corner with a 10%
+  derate (*Predistorter specification*, section *Timing sign-off*), so
+  every slack on a path to or from a macro pin is an estimate.
+* Of the 69.3 mW, the 46.1 mW in the macros is their typical Liberty power
+  plus the 4 mW for each table macro and 2 mW for each other macro that the
+  specification assigns. The drop figures rest on it.
+* The GDS holds the eight macros as empty cells. DRC and LVS have seen only
+  their LEF pins and obstructions (M1 to M4), and the top level must merge
+  their layout when one exists.
+
+Scan
+----
+
+The block has 16 scan chains, stitched by location within each functional
+clock domain, with ``scan_in[15:0]``, ``scan_out[15:0]``, ``test_mode`` and
+``scan_en`` on the south edge. For shift, ``test_mode`` and ``scan_en`` are
+held at 1 and ``clk_smp`` runs at 100 MHz. ``test_mode`` bypasses the
+dividers and ``pclk`` to the ``clk_smp`` pin, so every chain shifts on
+``clk_smp``, and it holds the reset synchronizers and dividers inactive. In
+functional mode each chain belongs to one clock:
+
+========= ============ ================================ ==================
+chains    func clock   flops per chain (``release_1``)  inverting chains
+========= ============ ================================ ==================
+0 to 4    ``clk_half`` 558, 558, 558, 558, 557          4
+5 to 9    ``clk_qtr``  580, 579, 579, 579, 579          6, 7, 8, 9
+10 to 14  ``clk_smp``  600, 600, 600, 600, 597          14
+15        ``pclk``     83                               15
+========= ============ ================================ ==================
+
+The lengths are those reported by scan stitching in the placement log of
+``release_1``, 8,765 flops in all. An inverting chain returns its input
+inverted at ``scan_out``. The longest chain takes 600 shift cycles, 6.0 us
+at 100 MHz. The scan shift simulation of ``release_1`` shifted a pattern
+through all 16 chains of the final netlist at 10 ns with both resets
+asserted, and every chain returned it.
+
+Only the shift is constrained. A capture cycle (``test_mode`` at 1 and
+``scan_en`` at 0) is not a timed mode, and no test patterns have been
+generated.
+
+Open items
+----------
+
+Each of these stands in the sign-off pending list or the README's open list
+with its figure.
+
+========================================== ================================= ======================
+item                                       figure                            run
+========================================== ================================= ======================
+setup at SS in func                        -27.1 ps, 8 endpoints (swap       ``release_1``
+                                           counter)
+hold at FF on ``fb_b_data[0]``             -14.2 ps in func, -6.0 ps in      ``release_1``
+                                           shift
+slew behind one placement buffer           343.6 ps against 320              ``release_1``
+clock pin slew at TT                       97.3 ps against 60 on one         ``release_1``
+                                           correlator register
+static drop at SS                          10.18% VDD, 7.90% VSS against 3%  ``release_1``
+insertion delay at SS                      516.6 / 547.7 / 491.2 ps against  clock report on
+                                           350 / 420 / 420                   ``release_1``
+latency match at crossing pairs            41.8 ps at SS against 40          clock report on
+                                                                             ``release_1``
+``clk_smp`` at placement, current RTL      -54.0 ps against -42              ``place_o``
+route of the ECO stage                     not completed                     ``eco_j``
+cell count                                 97,754 against the plan's 50,000  ``release_1``
+========================================== ================================= ======================
+
+For the hand-over itself:
+
+* ``make finish`` writes the GDS, the netlist, the SPEF and the DEF, and the
+  constraints of both modes are in ``constraints/``. No make target builds
+  a LEF abstract or a Liberty view of the block yet.
+* The DRC figure covers one fifth of the die, in the rules that the
+  sign-off command judges (README, section *Targets and results*).
+* The macros have no layout (section *Macros*).
