@@ -18,11 +18,11 @@ checkout (commit 4c6404e: RTL 64931db, tree step of commits de849a8 and
 445d8d8), drawn by `make picture` from its final DEF. Macros are outlined
 and named, standard cells are shaded by unit, and the signal wires on M5 to
 M7 and the M9 supply straps are drawn faint. Synthesis flattens the design,
-so only registers keep their unit's name. Every other cell is shaded with
-the unit of the cells that it feeds, the scan enable tree and the hold
-buffers on the scan chains form a group of their own, and 36 tie cells on
-macro pins are left without a unit. The picture will be redrawn from the
-next routed run.
+so only registers keep their unit's name. Every other cell takes the unit
+of most of the cells that it feeds, or of its neighbours where it feeds no
+cell with a unit. The scan enable tree and the hold buffers on the scan
+chains form a group of their own, and 36 tie cells on macro pins are left
+without a unit. The picture will be redrawn from the next routed run.
 
 ## Status
 
