@@ -34,9 +34,9 @@ SCAN_PINS = {"SE", "SI"}
 FANOUT_LIMIT = 32
 
 # DRAWING
-# M2 to M4 carry the local wiring, which would hide the units, and M8 is
-# supply only, so the picture shows the longer signal wires and the M9
-# straps that meet the chip grid.
+# M2 to M4 carry the local wiring and the M5 to M8 straps are dense, and
+# either would hide the units. The picture shows the longer signal wires
+# and only the M9 straps, where the chip grid lands.
 SIGNAL_LAYERS = ["M5", "M6", "M7"]
 SIGNAL_COLOUR = 0xe0e0e0
 STRAP_LAYERS = ["M9"]
