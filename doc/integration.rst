@@ -152,8 +152,9 @@ Resets
 
 ``rst_n`` (east edge) resets the three synchronous clock domains and the
 dividers, and ``presetn`` (south edge) the APB side of the register file.
-Both are low active, asserted asynchronously and at least 20 ns long. The order and the reasons are in
-the *Predistorter specification*, section *Resets*. For the top level:
+Both are low active, asserted asynchronously and at least 20 ns long. The
+release order and the reasons for the lengths are in the *Predistorter
+specification*, section *Resets*. For the top level:
 
 * ``rst_n`` is released through a synchronizer on ``clk_smp``, so
   ``clk_smp`` must run while it rises. The core leaves reset about 11
