@@ -10,6 +10,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 set ::clock_tree_built 1
 load_design 4_1_cts.odb 3_place.sdc
+# The flow's cell list and the tree's wire layer do not carry over in the
+# database. Without them this session could pick barred cells, and it timed
+# the clock tree on the platform's average layer instead of M5.
+set_dont_use $::env(DONT_USE_CELLS)
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 # The port budgets count from the tree's mean arrival.
 source $::env(PROJECT_ROOT)/constraints/dpd_func.sdc
