@@ -303,7 +303,10 @@ repair_design_helper
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
-# 5. Timing repair
+# 5. Setup repair
+# Hold is repaired after this step, in a session of each corner alone
+# (shift_hold.tcl), because with both corners loaded a divided clock takes
+# the slow corner's latency up to its divider at the fast corner too.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
