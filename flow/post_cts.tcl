@@ -306,7 +306,7 @@ detailed_placement
 # 5. Setup repair
 # Hold is repaired after this step, in a session of each corner alone
 # (shift_hold.tcl), because with both corners loaded a divided clock takes
-# the slow corner's latency up to its divider at the fast corner too.
+# the slow corner's delays up to its mux output at the fast corner too.
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement

@@ -2,11 +2,11 @@
 # The tree step repairs setup only. Functional hold is repaired here in two
 # sessions of one corner each, fast then slow, which this script starts as
 # runs of itself. With both corners loaded, a divided clock takes the slow
-# corner's latency up to its divider at the fast corner too, which sign-off,
+# corner's delays up to its mux output at the fast corner too, which sign-off,
 # one corner at a time, does not see. On the database of run release_1
-# before its repair, that view made the hold slack of every path into a
-# divided clock 88 ps worse at the fast corner, and put 347 endpoints under
-# the margin that the fast corner alone leaves met.
+# before its repair, that view took 88 ps off the fast corner's hold slack
+# of every path from clk_smp or clk_half into a divided clock, and put 347
+# endpoints under the margin that the fast corner alone leaves met.
 #
 # Shift mode follows in this session. There every register hangs on the
 # clk_smp pin through the bypass muxes, so the chain hops, the scan ports and
