@@ -1,6 +1,7 @@
 # AFTER THE CLOCK TREE
-# 1. The macros' clock pins go onto the leaf net of their clock's register
-#    tree whose driver is nearest (pre_cts.tcl took them off).
+# 1. A register left inside a tree, and each macro clock pin (pre_cts.tcl
+#    took them off), go onto the leaf net of their tree whose driver is
+#    nearest.
 # 2. The dividers and the clock muxes' bypass inputs move to the clk_smp
 #    root, ahead of the clk_smp tree, so that a divided tree starts from the
 #    root instead of from a leaf. The clock gates join their divided trunk.
@@ -45,57 +46,130 @@ proc iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# 1. Macro clock pins
+# A net that drives a clock buffer or gate is inside a tree, not a leaf.
+# The tree builder's dummy loads are buffers with an open output, so they
+# do not count.
+proc drives_clock_cells {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Register and macro clock pins, less the dividers, which sit on the root
+# net by design.
+proc clock_sink_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[string match u_clocks.u_*_div [$inst getName]] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set names {}
+    if {[string match fake* [$master getName]]} {
+      set names {clk rclk wclk}
+    } elseif {[$master isSequential]} {
+      set names {CLK}
+    }
+    foreach name $names {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc sinks_inside_trees {} {
+  set found {}
+  foreach iterm [clock_sink_pins] {
+    if {[drives_clock_cells [$iterm getNet]]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Leaf nets by the net their tree starts from: {root net x y} of each
+# buffer-driven net that holds a register and drives no clock cell.
+proc leaf_nets {} {
+  set leaves {}
+  set seen {}
+  foreach iterm [clock_sink_pins] {
+    set net [$iterm getNet]
+    set net_name [$net getName]
+    if {[dict exists $seen $net_name] || [drives_clock_cells $net]} {
+      continue
+    }
+    dict set seen $net_name 1
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lappend leaves [list [[tree_root $net] getName] $net {*}[iterm_center $driver]]
+      }
+    }
+  }
+  return $leaves
+}
+
+# The leaf net of a tree whose driver is nearest to a pin
+proc nearest_leaf {leaves root_name iterm} {
+  lassign [iterm_center $iterm] x y
+  set best "NULL"
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf root net leaf_x leaf_y
+    if {$root ne $root_name} {
+      continue
+    }
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# 1. Leaf nets
+# A register left on a net that also drives tree buffers sees the slow edge
+# of a long upper-level wire. In run release_1 the tree builder's latency
+# balance left u_correlator.u_lane_a.u_basis.t2[20] on the level-5 net
+# clknet_5_31_0_clk_corr, with 97.3 ps of clock slew at TT against 60. Such
+# a pin moves to the nearest leaf net of its own tree.
+set leaves [leaf_nets]
+foreach iterm [sinks_inside_trees] {
+  set net [$iterm getNet]
+  lassign [nearest_leaf $leaves [[tree_root $net] getName] $iterm] leaf distance
+  if {$leaf eq "NULL"} {
+    error "post_cts: no leaf net of [[tree_root $net] getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+  }
+  $iterm disconnect
+  $iterm connect $leaf
+  puts [format "post_cts: %s/%s from %s to the leaf %s (its driver %.1f um away)" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$net getName] [$leaf getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+}
+
 # Each macro clock pin goes onto the register leaf net whose driver is
 # nearest to it. (Run route_h measured from the nearest register instead:
 # u_cap_b's clock pin went onto a leaf whose buffer stood about 29 um away,
 # and the register beside the macro, u_correlator.reading, had 83 ps of
 # clock slew at TT on that long branch, against 60.)
-set sinks {}
-set roots {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential]} {
-    continue
-  }
-  set clk [$inst findITerm CLK]
-  if {$clk eq "NULL" || [$clk getNet] eq "NULL"} {
-    continue
-  }
-  set net [$clk getNet]
-  set net_name [$net getName]
-  if {[dict exists $roots $net_name]} {
-    continue
-  }
-  dict set roots $net_name [[tree_root $net] getName]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend sinks [list [dict get $roots $net_name] $net {*}[iterm_center $iterm]]
-    }
-  }
-}
-
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin root_name
   if {[$block findNet $root_name] eq "NULL"} {
     error "post_cts: clock net $root_name of $inst_name/$pin is gone"
   }
   set macro_iterm [[$block findInst $inst_name] findITerm $pin]
-  set box [$macro_iterm getBBox]
-  set mx [expr {([$box xMin] + [$box xMax]) / 2}]
-  set my [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best "NULL"
-  set best_distance 1e18
-  foreach sink $sinks {
-    lassign $sink root net fx fy
-    if {$root ne $root_name} {
-      continue
-    }
-    set distance [expr {abs($fx - $mx) + abs($fy - $my)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $net
-    }
-  }
+  lassign [nearest_leaf $leaves $root_name $macro_iterm] best best_distance
   if {$best eq "NULL"} {
     error "post_cts: no register of $root_name for $inst_name/$pin"
   }
@@ -288,6 +362,15 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # 3. Root delays
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+
+set inside [sinks_inside_trees]
+if {[llength $inside]} {
+  set names {}
+  foreach iterm [lrange $inside 0 9] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
+  }
+  error "post_cts: [llength $inside] register or macro clock pins on nets that drive clock buffers: [join $names {, }]"
+}
 
 # 4. Test nets
 # The functional constraints hold scan_en and test_mode at 0, and the design
