@@ -161,6 +161,22 @@ Own scripts
   write reaches a branch as ``G1``, so an own-table write never carries the
   ``G1`` mask. Its self-tests run the same proof at ``TAPS = 2`` and with
   ``delay_valid`` cut free, and both must fail.
+
+  The same target proves the request order between the solver and the
+  correlator. The correlator does not clear its stage flags when an
+  operation starts, so a search that started in the ``clk_half`` cycle
+  after an accumulation ended would end on that accumulation's done flag.
+  A second task on ``dpd_solver`` shows that a correlator request goes out
+  only while ``corr_ack_q`` matches the requests, and only after a capture
+  that finished after the last ``corr_ack``, given that the correlator and
+  the capture acknowledge only outstanding requests. A proof on
+  ``dpd_correlator`` (``tests/formal/correlator.sby``) takes that order as
+  its environment, with ``clk_qtr`` rising on every other ``clk_half``
+  edge, and shows that every search or accumulation starts with all stage
+  flags clear. Its self-test lets the solver act on ``corr_ack`` in the
+  cycle it changes, and fails one cycle after an accumulation ends. The
+  solver self-test cuts ``corr_busy`` free and fails when a capture is
+  armed while the correlator is busy.
 * The scan shift simulation (``make scan-shift``) writes the netlist of a
   layout, traces each of the 16 chains from ``scan_in`` to ``scan_out``
   through the SI pins, and shifts a pseudo-random pattern through all of

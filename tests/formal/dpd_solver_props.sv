@@ -12,9 +12,18 @@ module dpd_solver_props (
   input logic        tbl_own_a_wen,
   input logic [63:0] tbl_own_a_wmask,
   input logic        tbl_own_b_wen,
-  input logic [63:0] tbl_own_b_wmask
+  input logic [63:0] tbl_own_b_wmask,
+  input logic        search_req,
+  input logic        acc_req,
+  input logic        corr_ack,
+  input logic        corr_ack_q,
+  input logic        cap_req,
+  input logic        cap_done,
+  input logic        cap_done_q,
+  input logic [1:0]  step
 );
 
+  localparam logic [3:0] S_SEARCH = 4'd1;
   localparam logic [3:0] S_ACC    = 4'd2;
   localparam logic [3:0] S_UPDATE = 4'd3;
   localparam logic [3:0] S_BUILD  = 4'd4;
@@ -63,6 +72,64 @@ module dpd_solver_props (
       no_g1_mask_b: assert (!tbl_own_b_wen || tbl_own_b_wmask != G1_MASK);
     end
   end
+
+`ifdef REQUEST_ORDER
+  // REQUEST ORDER
+  // The correlator and capture acknowledge only a request that is
+  // outstanding. A correlator request then goes out only once corr_ack_q
+  // has shown the last one finished, and only after a capture that was
+  // armed after it, so a search never starts on the heels of an
+  // accumulation.
+  logic captured;
+
+  always @(posedge clk) begin
+    if (started && !rst && $past(rst)) begin
+      assume (!corr_ack && !cap_done);
+    end else if (started && !rst) begin
+      if (corr_ack != $past(corr_ack))
+        assume ($past(corr_ack) != $past(search_req ^ acc_req));
+      if (cap_done != $past(cap_done))
+        assume ($past(cap_done) != $past(cap_req));
+    end
+  end
+
+  always @* begin
+    if (rst)
+      assume (!corr_ack && !cap_done);
+  end
+
+  // captured follows corr_ack_q and cap_done_q, which take their inputs on the same edge
+  always @(posedge clk) begin
+    if (rst || corr_ack != corr_ack_q)
+      captured <= 1'b0;
+    else if (cap_done != cap_done_q)
+      captured <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (started && !rst && !$past(rst)) begin
+      one_request:      assert (search_req == $past(search_req) || acc_req == $past(acc_req));
+      if (search_req != $past(search_req) || acc_req != $past(acc_req)) begin
+        request_on_idle:  assert ($past(corr_ack_q) == $past(search_req ^ acc_req));
+        request_captured: assert ($past(captured));
+      end
+    end
+  end
+
+  // invariants for the induction
+  logic armed;
+
+  assign armed = (state == S_SEARCH || state == S_ACC) && step == 2'd1;
+
+  always @* begin
+    if (started && !rst) begin
+      armed_idle:     assert (!armed || corr_ack_q == (search_req ^ acc_req));
+      armed_captured: assert (!armed || cap_req != cap_done_q || captured);
+      corr_ack_new:   assert (corr_ack == corr_ack_q || corr_ack == (search_req ^ acc_req));
+      cap_done_new:   assert (cap_done == cap_done_q || cap_done == cap_req);
+    end
+  end
+`endif
 
 endmodule
 
