@@ -74,7 +74,8 @@ opcode command               arguments
 0x11   ``WAIT_NS``           nanoseconds
 0x20   ``WRITE``             address, data, expected ``PSLVERR`` (0 or 1)
 0x21   ``READ``              address, expected data, mask, expected ``PSLVERR``. Fails when
-                             ``(prdata & mask) != expected`` or the error flag differs
+                             ``(prdata & mask) != expected`` or the error flag differs. An
+                             expected ``PSLVERR`` of 2 takes the core-ready rule below
 0x22   ``POLL``              address, expected data, mask, timeout in slots. Reads until the
                              masked data matches. Fails on a timeout or ``PSLVERR``
 0x23   ``FIGURE``            address, figure code (1 ``window_cycles``). Reads the register
@@ -92,11 +93,38 @@ opcode command               arguments
 0x42   ``WRITE_RESET``       address, data, delay in ps, low slots. Starts a write and, that
                              delay after the write's setup phase, asserts ``rst_n`` for that
                              many slots. The write must end with ``PSLVERR``
+0x43   ``APB_CUT``           address, data, write (0 or 1), delay in ps, ``presetn`` low in ps,
+                             ``rst_n`` low slots, expected ``PSLVERR``. Waits six idle
+                             ``pclk`` cycles, starts the transfer, and that delay after its
+                             setup edge pulls down ``presetn``, ``rst_n`` or both (0 leaves
+                             one alone). A transfer that ends is checked against the
+                             expected flag, where 2 takes the ``rst_n`` rule below. The next
+                             APB command starts on the first ``pclk`` edge after the last
+                             reset rises
 0x50   ``LATENCY``           none. Measures the latency of each branch on the next non-zero
                              valid sample after zeros and prints ``FIGURE latency_a_cycles``
                              and ``FIGURE latency_b_cycles``
 0xFF   ``END``               none
 ====== ===================== ================================================================
+
+The bench places the ``clk_qtr`` rising edges from the release order of the
+specification (``E0`` is the second ``clk_smp`` edge after ``rst_n`` rises,
+``clk_qtr`` rises on ``E0 + 1`` and every fourth edge after it, and the core
+reset clears on ``E0 + 8``), and judges two outcomes of *Where requests meet*
+in the interface reference from them:
+
+* Core-ready rule. A qtr access sees the core ready when the core reset
+  cleared before the ``pclk`` edge that precedes its setup edge. It then
+  completes normally, and otherwise with 0 and ``PSLVERR``.
+* ``rst_n`` rule. A write whose transfer ``rst_n`` cuts is performed on the
+  third ``clk_qtr`` rise after the request rises (two ``pclk`` edges after the
+  setup edge), unless ``rst_n`` falls first. Its response is OKAY when a
+  ``pclk`` edge lies between that ``clk_qtr`` rise and the fall of ``rst_n``,
+  and ``PSLVERR`` otherwise.
+
+Where two of these instants are equal the edges race, and the bench takes
+either outcome and prints a note. The bench also fails when ``pready`` is high
+after a ``pclk`` edge with ``presetn`` low.
 
 After a core reset the scoreboard returns to bypass, zero history and sample
 number 0, keeps its table copies (the macros are not reset), and expects
@@ -124,10 +152,21 @@ run (``+test=``)             what it shows
                              (R3).
 ``core_reset``               ``rst_n`` alone in mid-traffic at its minimum length, from a random
                              point, in each cycle of a ``clk_qtr`` period, and in each step of a
-                             register-file write, with an access on the first cycle after the
-                             release (R4, S4).
-``apb_reset``                ``presetn`` alone in the middle of a transfer, and both resets
-                             together.
+                             register-file write (R4, S4). Then ``rst_n`` at 20 ns in each
+                             ``pclk`` cycle of a write and its return to idle, at pseudo-random
+                             phases, and in 1 ns steps from 24.5 to 33.5 ns, where the write
+                             ends with ``PSLVERR`` unperformed, with ``PSLVERR`` performed, or
+                             OKAY. A qtr read starts on the first ``pclk`` cycle after each
+                             release and is judged by the core-ready rule, and every written
+                             register then reads its reset value.
+``apb_reset``                ``presetn`` alone between transfers, and both resets together. Then
+                             ``presetn`` at 20 ns in each ``pclk`` cycle of a write and its
+                             return to idle (14 cycles, pseudo-random phases) and of two reads,
+                             each followed on the first ``pclk`` cycle after the release by a
+                             read that shows whether the write was performed. Then both resets
+                             at 20 ns, falling together in each of 12 ``pclk`` cycles of a
+                             write, with an ``ID`` read on the first cycle after the release
+                             and the register at its reset value once the core is ready.
 ``muted``                    Branch B muted for several windows while A adapts and both keep
                              swapping, then A muted with the loop on, which must keep A's weights
                              (R5, S1). A last search runs with A silent in bypass, where lane A's

@@ -12,7 +12,7 @@ OPCODES = {
     "WAIT_SLOT": 0x10, "WAIT_NS": 0x11,
     "WRITE": 0x20, "READ": 0x21, "POLL": 0x22, "FIGURE": 0x23,
     "TABLE": 0x30, "SWAP": 0x31,
-    "CORE_RESET": 0x40, "APB_RESET": 0x41, "WRITE_RESET": 0x42,
+    "CORE_RESET": 0x40, "APB_RESET": 0x41, "WRITE_RESET": 0x42, "APB_CUT": 0x43,
     "LATENCY": 0x50, "END": 0xFF,
 }
 
@@ -21,6 +21,10 @@ FIGURE_WINDOW_CYCLES = 1
 PRE_STREAM = -(1 << 30)
 ANNOUNCE_MARGIN = 8
 RESET_TO_SLOT0 = 11
+PCLK_SLOTS = 12
+CUT_IDLE_CYCLES = 6
+REQUEST_PS = 20000
+RESPONSE_BY_RULE = 2
 
 OUT_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -230,6 +234,23 @@ class Script:
         self.command("WRITE_RESET", address, data, delay_ps, low_slots)
         self._new_epoch(low_slots)
 
+    def apb_cut(self, address, data, write, delay_ps, presetn_ps, rst_slots, error):
+        """A transfer cut by presetn, rst_n or both, that delay after its setup edge."""
+        self.command("APB_CUT", address, data, write, delay_ps, presetn_ps, rst_slots, error)
+        if rst_slots:
+            self._new_epoch(rst_slots)
+            return
+        low = self.low
+        self._advance_cursor(self._cost(address) + (CUT_IDLE_CYCLES + 4) * PCLK_SLOTS + presetn_ps // 833)
+        # The write is performed once the request has risen, two pclk edges after the setup edge.
+        if write and delay_ps > REQUEST_PS:
+            self._model().write(address, data, low, self.high)
+
+    def read_after_release(self, address):
+        """A read of a qtr register right after the core reset, which the bench judges by CORE_STATUS."""
+        self.command("READ", address, m.RESET_VALUES[address], 0xFFFFFFFF, RESPONSE_BY_RULE)
+        self._advance_cursor(m.APB_SLOTS)
+
     def apb_reset(self, cycles, phase_ps):
         self.command("APB_RESET", cycles, phase_ps)
         self._advance_cursor(cycles * 12 + 48)
@@ -308,6 +329,17 @@ def summary(script, block=None):
 
 
 # COMMON STEPS
+
+class Phases:
+    """Reproducible phases within a pclk cycle, 1 to 9 ns."""
+
+    def __init__(self, seed):
+        self.state = seed
+
+    def next(self):
+        self.state = (1103515245 * self.state + 12345) % (1 << 31)
+        return 1000 + (self.state >> 8) % 8000
+
 
 def learning_setup(s, mu=1, gain=FB_GAIN, search_min=None):
     s.write(m.ALIGN, 16)
@@ -538,6 +570,22 @@ def run_core_reset():
         s.poll(m.CORE_STATUS, 1, 1, 0, 64)
         settle(s)
         s.read(address, m.RESET_VALUES[address])
+
+    # rst_n at its minimum in each pclk cycle of a write and its return to idle,
+    # with a read on the first pclk cycle after the release
+    # and in 1 ns steps where the write is performed just before rst_n falls
+    phases = Phases(0x1D2C)
+    delays = [10000 * cycle + phases.next() for cycle in range(12)] + [24500 + 1000 * step for step in range(10)]
+    for cycle, delay in enumerate(delays):
+        address, data = ((m.SWAP_OFFSET, 0x2468 + cycle), (m.MU, 9), (m.DIAG_LOAD, 0x777 + cycle))[cycle % 3]
+        s.wait(s.high + 50)
+        s.apb_cut(address, data, 1, delay, 0, 24, RESPONSE_BY_RULE)
+        s.read_after_release(address)
+        s.wait(0)
+        s.read(m.ID)
+        s.poll(m.CORE_STATUS, 1, 1, 0, 64)
+        settle(s)
+        s.read(address, m.RESET_VALUES[address])
     software_swap(s, m.PAGE0)
     s.read(m.STATUS)
     s.end()
@@ -574,6 +622,32 @@ def run_apb_reset():
     s.read(m.SWAP_OFFSET, 0)
     s.read(m.MU, 2)
     s.read(m.SWAP_COUNT, 0)
+    software_swap(s, m.PAGE0)
+    s.read(m.STATUS)
+
+    # presetn at its minimum in each pclk cycle of a write and its return to
+    # idle, with a read on the first pclk cycle after the release
+    phases = Phases(0x5EED)
+    registers = (m.SWAP_OFFSET, m.CAP_OFFSET, m.DIAG_LOAD, m.POWER_MIN)
+    for cycle in range(14):
+        address = registers[cycle % len(registers)]
+        s.apb_cut(address, 0x00A50000 + 0x111 * cycle, 1, 10000 * cycle + phases.next(), 20000, 0, 0)
+        s.read(address)
+    for cycle in (1, 4):
+        s.apb_cut(m.CAP_OFFSET, 0, 0, 10000 * cycle + phases.next(), 20000, 0, 0)
+        s.read(m.CAP_OFFSET)
+
+    # both resets at their minimum, falling together in each pclk cycle of a write
+    for cycle in range(12):
+        address = registers[cycle % len(registers)]
+        settle(s)
+        s.wait(s.high + 40)
+        s.apb_cut(address, 0x00C30000 + cycle, 1, 10000 * cycle + phases.next(), 20000, 24, RESPONSE_BY_RULE)
+        s.read(m.ID)
+        s.wait(0)
+        s.poll(m.CORE_STATUS, 1, 1, 0, 200)
+        settle(s)
+        s.read(address, m.RESET_VALUES[address])
     software_swap(s, m.PAGE0)
     s.read(m.STATUS)
     s.end()

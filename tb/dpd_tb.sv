@@ -13,6 +13,9 @@ module dpd_tb;
   localparam longint START_RESET_PS = 30000;
   localparam int LATENCY_QUIET_SLOTS = 12;
   localparam int INITIAL_RESET_EDGES = 4;
+  localparam int CUT_IDLE_CYCLES = 6;
+  localparam int SYNC_EDGES = 2;
+  localparam int ACCESS_QTR_EDGES = 3;
 
   // SCRIPT OPCODES
   localparam logic [7:0] OP_SEED = 8'h01;
@@ -32,6 +35,7 @@ module dpd_tb;
   localparam logic [7:0] OP_CORE_RESET = 8'h40;
   localparam logic [7:0] OP_APB_RESET = 8'h41;
   localparam logic [7:0] OP_WRITE_RESET = 8'h42;
+  localparam logic [7:0] OP_APB_CUT = 8'h43;
   localparam logic [7:0] OP_LATENCY = 8'h50;
   localparam logic [7:0] OP_END = 8'hFF;
 
@@ -215,6 +219,14 @@ module dpd_tb;
   int resets_requested = 0;
   bit renumber_pending = 0;
   event slot_loaded;
+
+  // CLK_QTR EDGES AS THE RELEASE ORDER PLACES THEM
+  bit dividers_running = 0;
+  longint divider_edge = 0;
+  bit qtr_rise = 0;
+  localparam int CLEAR_EDGES = 10;
+  longint last_clear_ps = -1;
+  bit clear_seen = 0;
 
   // PA MODEL STATE
   int loop_delay = 0;
@@ -480,8 +492,18 @@ module dpd_tb;
     if (!rst_n) begin
       core_down = 1'b1;
       edges_since_rise = 0;
+      dividers_running = 1'b0;
+      clear_seen = 1'b0;
     end else if (core_down) begin
       edges_since_rise++;
+      if (edges_since_rise == SYNC_EDGES) begin
+        dividers_running = 1'b1;
+        divider_edge = edge_count;
+      end
+      if (edges_since_rise == CLEAR_EDGES) begin
+        last_clear_ps = now_ps();
+        clear_seen = 1'b1;
+      end
       if (edges_since_rise == RELEASE_EDGES) begin
         core_down = 1'b0;
         epoch++;
@@ -498,6 +520,11 @@ module dpd_tb;
     end
     if (!core_down)
       edges_since_rise = RELEASE_EDGES + 1;
+
+    // clk_qtr rises on the edges after the synchronizer release, then every fourth
+    qtr_rise = dividers_running && edge_count > divider_edge && (edge_count - divider_edge - 1) % 4 == 0;
+    if (qtr_rise)
+      watch_qtr_edge();
 
     index = int'(edge_count % 16);
     in_taking[index] = !core_down;
@@ -666,6 +693,8 @@ module dpd_tb;
   bit reset_on_setup = 0;
   longint reset_setup_delay_ps = 0;
   int reset_setup_low_slots = 0;
+  bit prompt_access = 0;
+  longint last_pclk_rise_ps = -1;
 
   always @(negedge pclk or negedge presetn) begin
     if (!presetn)
@@ -673,6 +702,93 @@ module dpd_tb;
     else if (presetn_high_edges < 2)
       presetn_high_edges++;
   end
+
+  int presetn_low_rises = 0;
+
+  always @(posedge pclk) begin
+    last_pclk_rise_ps = now_ps();
+    presetn_low_rises = presetn ? 0 : presetn_low_rises + 1;
+  end
+
+  // presetn clears pready on its first pclk edge, and the slave must not answer after that.
+  always @(negedge pclk) begin
+    if (!presetn && pready && presetn_low_rises > 0)
+      report("pready high after a pclk edge in presetn");
+  end
+
+  // CORE_STATUS bit 0 takes the cleared core reset through two pclk flops.
+  // A qtr access that the slave takes, one pclk edge after its setup edge,
+  // sees the core ready when the core reset cleared before the pclk edge
+  // that precedes the setup edge. 2 marks a race of the two edges.
+  function automatic int ready_at_take(longint setup_ps);
+    if (clear_seen == 0)
+      return 0;
+    if (last_clear_ps == setup_ps - PCLK_PS)
+      return 2;
+    return (last_clear_ps < setup_ps - PCLK_PS) ? 1 : 0;
+  endfunction
+
+  // CUT TRANSFERS
+  // A transfer cut by rst_n is performed on the third clk_qtr rise after
+  // the request rises, two pclk edges after the setup edge, unless rst_n
+  // falls first. Its response is OKAY only when a pclk edge lies between
+  // that clk_qtr rise and the fall of rst_n. Equal instants are races, and
+  // either response is taken there.
+  bit cut_armed = 0;
+  bit cut_rst_n = 0;
+  bit cut_presetn = 0;
+  longint cut_delay_ps = 0;
+  longint cut_presetn_ps = 0;
+  int cut_rst_slots = 0;
+  longint cut_request_ps = 0;
+  int cut_qtr_edges = 0;
+  bit cut_performed = 0;
+  longint cut_access_ps = 0;
+  bit cut_race = 0;
+  bit cut_expect_okay = 0;
+  bit cut_resets_done = 1;
+
+  task automatic watch_qtr_edge();
+    if (!cut_armed || cut_performed || !rst_n)
+      return;
+    if (now_ps() == cut_request_ps)
+      cut_race = 1'b1;
+    if (now_ps() < cut_request_ps)
+      return;
+    cut_qtr_edges++;
+    if (cut_qtr_edges == ACCESS_QTR_EDGES) begin
+      cut_performed = 1'b1;
+      cut_access_ps = now_ps();
+    end
+  endtask
+
+  task automatic cut_resets(longint setup_ps);
+    cut_request_ps = setup_ps + 2 * PCLK_PS;
+    cut_qtr_edges = 0;
+    cut_performed = 1'b0;
+    cut_race = 1'b0;
+    cut_armed = 1'b1;
+    wait_ps(cut_delay_ps);
+    if (cut_rst_n)
+      avoid_clk_smp_edge();
+    cut_armed = 1'b0;
+    if (cut_performed && last_pclk_rise_ps == cut_access_ps)
+      cut_race = 1'b1;
+    cut_expect_okay = cut_performed && last_pclk_rise_ps > cut_access_ps;
+    fork
+      if (cut_rst_n) begin
+        rst_n = 1'b0;
+        wait_ps(longint'(cut_rst_slots) * period_ps);
+        rst_n = 1'b1;
+      end
+      if (cut_presetn) begin
+        presetn = 1'b0;
+        wait_ps(cut_presetn_ps);
+        presetn = 1'b1;
+      end
+    join
+    cut_resets_done = 1'b1;
+  endtask
 
   task automatic start_rst_n_pulse(longint delay_ps, int low_slots);
     fork
@@ -689,15 +805,21 @@ module dpd_tb;
   endtask
 
   // The transfer starts once the APB side is out of its two-flop reset synchronizer.
+  int ready_seen = 1;
+
   task automatic apb_transfer(input bit write, input logic [31:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error, output bit abandoned);
     int cycles;
     read_data = '0;
     error = 1'b0;
     abandoned = 1'b0;
-    while (presetn_high_edges < 2)
-      @(negedge pclk);
+    if (prompt_access)
+      prompt_access = 1'b0;
+    else
+      while (presetn_high_edges < 2)
+        @(negedge pclk);
     @(posedge pclk);
+    ready_seen = ready_at_take(now_ps());
     psel <= 1'b1;
     penable <= 1'b0;
     pwrite <= write;
@@ -707,6 +829,10 @@ module dpd_tb;
       reset_on_setup = 1'b0;
       start_rst_n_pulse(reset_setup_delay_ps, reset_setup_low_slots);
     end
+    if (!cut_resets_done && !cut_armed)
+      fork
+        cut_resets(now_ps());
+      join_none
     @(posedge pclk);
     penable <= 1'b1;
     cycles = 0;
@@ -788,6 +914,17 @@ module dpd_tb;
     apb_transfer(1'b0, address, 32'h0, read_data, error, abandoned);
     if (abandoned)
       return;
+    if (expected_error == 2) begin
+      if (ready_seen == 2) begin
+        $display("note: READ at word %0d met the core ready race, PSLVERR %0d taken", word, error);
+        return;
+      end
+      expected_error = ready_seen ? 0 : 1;
+      if (!ready_seen) begin
+        expected = 0;
+        mask = 32'hFFFFFFFF;
+      end
+    end
     if ((read_data & mask) != expected || error != expected_error[0])
       report($sformatf("READ 0x%03h at word %0d: data 0x%08h PSLVERR %0d, expected 0x%08h under mask 0x%08h PSLVERR %0d",
                        address[11:0], word, read_data, error, expected, mask, expected_error[0]));
@@ -814,6 +951,43 @@ module dpd_tb;
         return;
       end
     end
+  endtask
+
+  // The next transfer starts on the first pclk edge after the last reset rises.
+  task automatic command_cut(int word, logic [31:0] address, logic [31:0] data, bit write, longint delay_ps,
+                             longint presetn_ps, int rst_slots, logic [31:0] expected_error);
+    logic [31:0] read_data;
+    bit error;
+    bit abandoned;
+    if (rst_slots > 0) begin
+      resets_requested++;
+      renumber_pending = 1'b1;
+    end
+    repeat (CUT_IDLE_CYCLES) @(posedge pclk);
+    cut_rst_n = rst_slots > 0;
+    cut_presetn = presetn_ps > 0;
+    cut_delay_ps = delay_ps;
+    cut_presetn_ps = presetn_ps;
+    cut_rst_slots = rst_slots;
+    cut_resets_done = 1'b0;
+    apb_transfer(write, address, data, read_data, error, abandoned);
+    wait (cut_resets_done);
+    if (!abandoned) begin
+      if (expected_error == 2 && cut_race)
+        $display("note: APB_CUT at word %0d met a clock race, PSLVERR %0d taken", word, error);
+      else if (expected_error == 2 && error == cut_expect_okay)
+        report($sformatf("APB_CUT 0x%03h at word %0d: PSLVERR %0d, the rule gives %0d (performed %0d)",
+                         address[11:0], word, error, !cut_expect_okay, cut_performed));
+      else if (expected_error < 2 && error != expected_error[0])
+        report($sformatf("APB_CUT 0x%03h at word %0d: PSLVERR %0d, expected %0d",
+                         address[11:0], word, error, expected_error[0]));
+    end else if (!cut_presetn) begin
+      report($sformatf("APB_CUT 0x%03h at word %0d was abandoned without presetn", address[11:0], word));
+    end
+    $display("note: APB_CUT 0x%03h at word %0d, %0d ps: %s, performed on clk_qtr %0d",
+             address[11:0], word, delay_ps, abandoned ? "no response" : (error ? "PSLVERR" : "OKAY"),
+             cut_performed);
+    prompt_access = 1'b1;
   endtask
 
   task automatic command_figure(int word, logic [31:0] address, logic [31:0] code);
@@ -872,6 +1046,7 @@ module dpd_tb;
       OP_TABLE: return 66;
       OP_SWAP, OP_CORE_RESET, OP_APB_RESET: return 2;
       OP_WRITE_RESET: return 4;
+      OP_APB_CUT: return 7;
       default: return -1;
     endcase
   endfunction
@@ -905,6 +1080,12 @@ module dpd_tb;
         OP_WRITE_RESET: begin
           furthest_slot = 0;
           total += (longint'(script[word + 4]) + 64) * period_ps + 100 * PCLK_PS;
+        end
+        OP_APB_CUT: begin
+          if (script[word + 6] != 0)
+            furthest_slot = 0;
+          total += (longint'(script[word + 6]) + 64) * period_ps + longint'(script[word + 5])
+                 + (100 + CUT_IDLE_CYCLES) * PCLK_PS + longint'(script[word + 4]);
         end
         OP_WAIT_NS: total += longint'(script[word + 1]) * 1000;
         OP_POLL: total += longint'(script[word + 4]) * period_ps + 100 * PCLK_PS;
@@ -1091,6 +1272,8 @@ module dpd_tb;
           reset_on_setup = 1'b1;
           command_write(word, arg[0], arg[1], 32'h1);
         end
+        OP_APB_CUT: command_cut(word, arg[0], arg[1], arg[2][0], longint'(arg[3]), longint'(script[word + 5]),
+                                int'(script[word + 6]), script[word + 7]);
         OP_LATENCY: begin
           latency_armed[0] = 1'b1;
           latency_armed[1] = 1'b1;
