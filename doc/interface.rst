@@ -70,8 +70,9 @@ Responses:
 * A write to a read-only register has no effect and returns ``PSLVERR``. A
   read of a write-only register returns 0 with no error.
 * Any access to a qtr register while the core is in reset (``CORE_STATUS``
-  bit 0 low) returns 0 with ``PSLVERR`` and has no effect. This includes a
-  transfer that is waiting for the handshake when ``rst_n`` is asserted.
+  bit 0 low) returns 0 with ``PSLVERR`` and has no effect. A transfer that
+  is waiting for the handshake when ``rst_n`` is asserted ends as *Resets
+  and transfers* below gives.
 * A write that the table rules below refuse has no effect and returns
   ``PSLVERR``.
 
@@ -134,6 +135,9 @@ swap is pending.
 Where requests meet
 -------------------
 
+Loop and software
+~~~~~~~~~~~~~~~~~
+
 * Software table writes (``TBL_DATA``), builds (``BUILD_CMD``), swaps
   (``SWAP_CMD``) and weight writes are refused while ``CTRL.ENABLE`` is 1 or
   ``STATUS.BUSY`` is 1. The loop's own builds and software's therefore never
@@ -149,12 +153,6 @@ Where requests meet
   mix of the two, because each weight part changes in one ``clk_qtr`` cycle.
   The real and imaginary parts are read in two accesses, so read them with
   ``BUSY`` low for a consistent pair.
-* A table read and write of one word never meet on bits that the read uses.
-  The own tables write only the idle page, at other addresses. The cross and
-  tap-2 tables write the idle half of the word by mask, and the sample path
-  never selects that half. After a swap the loop leaves the freed page alone
-  for 512 valid samples, and samples already in flight finish their reads
-  within 4 cycles.
 * A swap request lands on one sample for both branches. A second request is
   not issued before the first has landed.
 * Writing ``CTRL.ENABLE`` to 0 stops the loop at once. A swap already
@@ -164,6 +162,82 @@ Where requests meet
   every sample, from ``clk_smp`` copies that follow them one cycle later,
   and the registered alignment flags follow the copies one cycle later
   again. Changing them while a swap or capture is pending moves it.
-* An APB access while ``rst_n`` is asserted returns ``PSLVERR``, as above.
-  During ``presetn`` the slave does not respond, and after it the first access
-  to a qtr register waits until the handshake is idle.
+* A write of ``ERR_COUNT_A`` or ``ERR_COUNT_B`` in the ``clk_qtr`` cycle in
+  which the solver counts a rejection of that branch clears the count, and
+  that rejection is not counted.
+* A ``STATUS`` read that meets a swap landing returns each of ``PAGE`` and
+  ``SWAP_PENDING`` from before or after it, and the order is free.
+
+Gain tables
+~~~~~~~~~~~
+
+The sample path reads one word of every table in every ``clk_smp`` cycle,
+and a build or ``TBL_DATA`` writes the idle page in ``clk_qtr``. A read of a
+word on the same edge as its write returns unknown values in the written
+bits. The outcomes are:
+
+============================ ==================================== ==========================================
+state of the newest sample   words the sample path reads          outcome of a write to the idle page
+============================ ==================================== ==========================================
+bypass                       page 0 of every table, which is the  the read data is discarded, because the
+                             idle page                            bypass forcing replaces every gain, so the
+                                                                  DAC output is exactly the bypass output
+page 0                       own page 0, and the page 0 half of   own writes go to page 1 addresses, and
+                             cross and tap-2 words                cross and tap-2 writes mask the page 1
+                                                                  half, which the sample path never selects
+page 1                       own page 1, and the page 1 half of   the mirror image of page 0
+                             cross and tap-2 words
+============================ ==================================== ==========================================
+
+After a swap the loop leaves the freed page alone for 512 valid samples, and
+samples already in flight finish their reads within 4 cycles.
+
+Resets and transfers
+~~~~~~~~~~~~~~~~~~~~
+
+The slave takes a transfer one ``pclk`` edge after its setup edge (the
+take edge). A register-file transfer raises its request on the next
+``pclk`` edge, when the handshake is idle, and the qtr side performs it on
+the third ``clk_qtr`` rise after that, between 26.7 and 30 ns after the
+setup edge. The core is seen ready through two ``pclk`` flops, so
+``CORE_STATUS`` bit 0 rises on the second ``pclk`` edge after the core reset
+register clears (edge ``E0 + 8`` of the release order in the *Predistorter
+specification*) and falls on the second ``pclk`` edge after ``rst_n`` falls.
+The times below assume that the handshake was idle at the setup edge.
+
+================================== ==============================================================
+event                              outcome
+================================== ==============================================================
+qtr access taken while the core is ends at once with 0 and ``PSLVERR`` and has no effect. The core
+seen in reset                      is seen ready at the take edge when its reset ended before the
+                                   ``pclk`` edge that precedes the setup edge
+``rst_n`` falls before the qtr     the write is not performed, and the transfer ends with
+side performs a write              ``PSLVERR`` once the core is seen in reset
+``rst_n`` falls after the qtr side the write is performed. The transfer ends OKAY when a ``pclk``
+performs a write                   edge lies between the ``clk_qtr`` rise that performed it and the
+                                   fall of ``rst_n``, that is when ``rst_n`` falls after the third
+                                   ``pclk`` edge after the setup edge, and otherwise with
+                                   ``PSLVERR``
+register written just before       holds its reset value after the release, whatever the response
+``rst_n``
+``TBL_DATA`` written just before   a performed write keeps its gain in the idle page, whatever the
+``rst_n``                          response, because the table macros are not reset. A build that
+                                   ``rst_n`` stops leaves the idle page partly rebuilt. Software
+                                   rebuilds the page after a core reset before it swaps to it
+``presetn`` falls during a         no response is given. ``pready`` is cleared on the first
+transfer                           ``pclk`` edge of ``presetn``, so a ``pready`` already high when
+                                   ``presetn`` falls stays high until that edge, and the master
+                                   must ignore it
+``presetn`` falls during a write   the write is performed whole when the request had risen, which
+                                   is the second ``pclk`` edge after the setup edge, and otherwise
+                                   not at all
+first transfer after ``presetn``   its setup phase may start on the first ``pclk`` edge after
+                                   ``presetn`` rises. The slave leaves reset two edges later, takes
+                                   the transfer in its access phase, and serves it normally, a
+                                   qtr access once the qtr side has dropped its acknowledge
+both resets together               each acts as above, and the qtr registers hold their reset
+                                   values
+================================== ==============================================================
+
+The sample path takes no samples while ``rst_n`` is low and until the release
+(*Sample ports*), and the first sample taken after it is processed normally.

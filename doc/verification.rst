@@ -158,7 +158,10 @@ run (``+test=``)             what it shows
                              ends with ``PSLVERR`` unperformed, with ``PSLVERR`` performed, or
                              OKAY. A qtr read starts on the first ``pclk`` cycle after each
                              release and is judged by the core-ready rule, and every written
-                             register then reads its reset value.
+                             register then reads its reset value. Last, a ``TBL_DATA`` write
+                             that ``rst_n`` meets after it is performed keeps its gain in page
+                             0, and one that it meets before does not, which a swap to page 0
+                             shows.
 ``apb_reset``                ``presetn`` alone between transfers, and both resets together. Then
                              ``presetn`` at 20 ns in each ``pclk`` cycle of a write and its
                              return to idle (14 cycles, pseudo-random phases) and of two reads,
@@ -180,6 +183,40 @@ run (``+test=``)             what it shows
 ``build``                    Software weights, a software build and a swap, checking the table
                              build against the model.
 ============================ ========================================================================
+
+Where requests meet
+-------------------
+
+Each outcome that *Where requests meet* in the interface reference states is
+checked as follows:
+
+========================================== ==============================================================
+outcome                                    check
+========================================== ==============================================================
+refused writes, ``TBL_ADDR`` and ``BIN``   ``registers``, ``saturation``
+page 0 read in bypass during a build       every DAC output of the runs that build in bypass with traffic
+                                           (``core_reset``, ``apb_reset``, ``phases``, ``saturation``,
+                                           ``build``, and the loop's first build in ``workload``,
+                                           ``first_swap``, ``delays``, ``gaps``). The macro models make
+                                           a same-edge collision unknown, and a counting copy of them
+                                           found 1 to 5 collisions per macro in each of the six runs
+                                           tried
+idle page writes in page 0 and page 1      every DAC output of ``phases``, ``build``, ``saturation``
+                                           and the learning runs
+swap landing on one sample, ``ENABLE``     ``phases`` (one sample, offsets), ``muted`` and ``registers``
+cleared, ``ALIGN`` and offsets             (``ENABLE`` cleared), ``delays`` (``SEARCH`` with ``ENABLE``)
+``rst_n`` during a write, core-ready rule  ``core_reset`` (``APB_CUT``, rules in *Scripts*)
+register and ``TBL_DATA`` after ``rst_n``  ``core_reset``, performed OKAY at 45 ns and unperformed at 5 ns
+``presetn`` during a transfer, first       ``apb_reset``, and the ``pready`` check in every run
+transfer after it, both resets
+========================================== ==============================================================
+
+Not checked by the bench: a ``TBL_DATA`` write performed with ``PSLVERR``
+(the bench checks that case on registers only), a build stopped by
+``rst_n``, an ``ERR_COUNT`` write in the cycle of a rejection, a weight read
+in the cycle of an update, ``CTRL.SEARCH`` written while the loop is
+stopped, ``ENABLE`` cleared after the loop has requested a swap, and the
+exact ``STATUS`` fields at a landing, which the scripts mask.
 
 R1 to R8 are the plan review's cases and S1 to S5 those of the second
 review (*Design review*).

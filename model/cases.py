@@ -234,10 +234,15 @@ class Script:
         self.command("WRITE_RESET", address, data, delay_ps, low_slots)
         self._new_epoch(low_slots)
 
-    def apb_cut(self, address, data, write, delay_ps, presetn_ps, rst_slots, error):
+    def apb_cut(self, address, data, write, delay_ps, presetn_ps, rst_slots, error, performed=False):
         """A transfer cut by presetn, rst_n or both, that delay after its setup edge."""
         self.command("APB_CUT", address, data, write, delay_ps, presetn_ps, rst_slots, error)
         if rst_slots:
+            # only the table macros keep a write that rst_n meets
+            if performed:
+                low = self.low
+                self._advance_cursor(self._cost(address) + CUT_IDLE_CYCLES * PCLK_SLOTS)
+                self._model().write(address, data, low, self.high)
             self._new_epoch(rst_slots)
             return
         low = self.low
@@ -586,7 +591,19 @@ def run_core_reset():
         s.poll(m.CORE_STATUS, 1, 1, 0, 64)
         settle(s)
         s.read(address, m.RESET_VALUES[address])
+
+    # a gain write that rst_n meets stays in the idle page once performed
+    software_build(s, polynomial(0.8, 0.1, 0, 0, 0, 0, 0.05, 0), polynomial(1.2, 0, -0.1j, 0, 0, 0, 0, 0.02))
+    for bin_index, delay, performed in ((5, 45000, True), (6, 5000, False)):
+        s.write(m.TBL_ADDR, (0 << 8) | (0 << 6) | bin_index, 0)
+        s.apb_cut(m.TBL_DATA, gain_word(q14(-0.5), q14(0.25)), 1, delay, 0, 24, RESPONSE_BY_RULE, performed)
+        s.wait(0)
+        s.read(m.ID)
+        s.poll(m.CORE_STATUS, 1, 1, 0, 64)
+        settle(s)
+        s.read(m.TBL_ADDR, 0)
     software_swap(s, m.PAGE0)
+    s.wait(s.high + 1500)
     s.read(m.STATUS)
     s.end()
     return s
