@@ -16,6 +16,7 @@ module dpd_tb;
   localparam int CUT_IDLE_CYCLES = 6;
   localparam int SYNC_EDGES = 2;
   localparam int ACCESS_QTR_EDGES = 3;
+  localparam int CLEAR_EDGES = 10;
 
   // SCRIPT OPCODES
   localparam logic [7:0] OP_SEED = 8'h01;
@@ -224,7 +225,6 @@ module dpd_tb;
   bit dividers_running = 0;
   longint divider_edge = 0;
   bit qtr_rise = 0;
-  localparam int CLEAR_EDGES = 10;
   longint last_clear_ps = -1;
   bit clear_seen = 0;
 
@@ -695,6 +695,7 @@ module dpd_tb;
   int reset_setup_low_slots = 0;
   bit prompt_access = 0;
   longint last_pclk_rise_ps = -1;
+  int presetn_low_rises = 0;
 
   always @(negedge pclk or negedge presetn) begin
     if (!presetn)
@@ -702,8 +703,6 @@ module dpd_tb;
     else if (presetn_high_edges < 2)
       presetn_high_edges++;
   end
-
-  int presetn_low_rises = 0;
 
   always @(posedge pclk) begin
     last_pclk_rise_ps = now_ps();
@@ -804,9 +803,10 @@ module dpd_tb;
     rst_n = 1'b1;
   endtask
 
-  // The transfer starts once the APB side is out of its two-flop reset synchronizer.
   int ready_seen = 1;
 
+  // The transfer starts once the APB side is out of its two-flop reset
+  // synchronizer, or at once after APB_CUT.
   task automatic apb_transfer(input bit write, input logic [31:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error, output bit abandoned);
     int cycles;
