@@ -199,7 +199,7 @@ The slave takes a transfer one ``pclk`` edge after its setup edge (the
 take edge). A register-file transfer raises its request on the next
 ``pclk`` edge, when the handshake is idle, and the qtr side performs it on
 the third ``clk_qtr`` rise after that, between 26.7 and 30 ns after the
-setup edge. The core is seen ready through two ``pclk`` flops, so
+setup edge at 100 MHz. The core is seen ready through two ``pclk`` flops, so
 ``CORE_STATUS`` bit 0 rises on the second ``pclk`` edge after the core reset
 register clears (edge ``E0 + 8`` of the release order in the *Predistorter
 specification*) and falls on the second ``pclk`` edge after ``rst_n`` falls.
@@ -223,7 +223,7 @@ register written just before       holds its reset value after the release, what
 ``TBL_DATA`` written just before   a performed write keeps its gain in the idle page, whatever the
 ``rst_n``                          response, because the table macros are not reset. A build that
                                    ``rst_n`` stops leaves the idle page partly rebuilt. Software
-                                   rebuilds the page after a core reset before it swaps to it
+                                   must rebuild the page after a core reset before it swaps to it
 ``presetn`` falls during a         no response is given. ``pready`` is cleared on the first
 transfer                           ``pclk`` edge of ``presetn``, so a ``pready`` already high when
                                    ``presetn`` falls stays high until that edge, and the master
