@@ -167,6 +167,9 @@ Loop and software
   that rejection is not counted.
 * A ``STATUS`` read that meets a swap landing returns each of ``PAGE`` and
   ``SWAP_PENDING`` from before or after it, and the order is free.
+* ``SAMPLE_COUNT``, ``SWAP_COUNT``, ``SWAP_SAMPLE`` and ``WINDOW_COUNT``
+  return their value at the ``clk_qtr`` edge that performs the read, never a
+  mix of two values, because their clocks are synchronous to ``clk_qtr``.
 
 Gain tables
 ~~~~~~~~~~~

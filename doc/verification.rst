@@ -214,7 +214,8 @@ transfer after it, both resets
 Not checked by the bench: a ``TBL_DATA`` write performed with ``PSLVERR``
 (the bench checks that case on registers only), a build stopped by
 ``rst_n``, an ``ERR_COUNT`` write in the cycle of a rejection, a weight read
-in the cycle of an update, ``CTRL.SEARCH`` written while the loop is
+in the cycle of an update, a counter read while it counts,
+``CTRL.SEARCH`` written while the loop is
 stopped, ``ENABLE`` cleared after the loop has requested a swap, and the
 exact ``STATUS`` fields at a landing, which the scripts mask.
 
@@ -245,7 +246,9 @@ Own scripts
   A second task on ``dpd_solver`` shows that a correlator request goes out
   only while ``corr_ack_q`` matches the requests, and only after a capture
   that finished after the last ``corr_ack``, given that the correlator and
-  the capture acknowledge only outstanding requests. A proof on
+  the capture acknowledge only outstanding requests. It also shows that a
+  capture is armed only while the correlator and the capture unit are idle,
+  so a new window never overwrites one that the correlator still reads. A proof on
   ``dpd_correlator`` (``tests/formal/correlator.sby``) takes that order as
   its environment, with ``clk_qtr`` rising on every other ``clk_half``
   edge, and shows that every search or accumulation starts with all stage

@@ -79,7 +79,8 @@ module dpd_solver_props (
   // outstanding. A correlator request then goes out only once corr_ack_q
   // has shown the last one finished, and only after a capture that was
   // armed after it, so a search never starts on the heels of an
-  // accumulation.
+  // accumulation. A capture is armed only while the correlator and the
+  // capture unit are both idle, so it never overwrites a window in use.
   logic captured;
 
   always @(posedge clk) begin
@@ -112,6 +113,9 @@ module dpd_solver_props (
       if (search_req != $past(search_req) || acc_req != $past(acc_req)) begin
         request_on_idle:  assert ($past(corr_ack_q) == $past(search_req ^ acc_req));
         request_captured: assert ($past(captured));
+      end
+      if (cap_req != $past(cap_req)) begin
+        capture_on_idle: assert ($past(corr_ack_q) == $past(search_req ^ acc_req) && $past(cap_done_q) == $past(cap_req));
       end
     end
   end
