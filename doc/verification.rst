@@ -158,10 +158,10 @@ run (``+test=``)             what it shows
                              ends with ``PSLVERR`` unperformed, with ``PSLVERR`` performed, or
                              OKAY. A qtr read starts on the first ``pclk`` cycle after each
                              release and is judged by the core-ready rule, and every written
-                             register then reads its reset value. Last, a ``TBL_DATA`` write
-                             that ``rst_n`` meets after it is performed keeps its gain in page
-                             0, and one that it meets before does not, which a swap to page 0
-                             shows.
+                             register then reads its reset value. Last, ``TBL_DATA`` writes
+                             that ``rst_n`` meets at 45 ns (OKAY), 28.8 ns (performed, with
+                             ``PSLVERR``) and 5 ns (not performed), which a swap to page 0
+                             shows through the gains kept in the macro.
 ``apb_reset``                ``presetn`` alone between transfers, and both resets together. Then
                              ``presetn`` at 20 ns in each ``pclk`` cycle of a write and its
                              return to idle (14 cycles, pseudo-random phases) and of two reads,
@@ -206,14 +206,12 @@ idle page writes in page 0 and page 1      every DAC output of ``phases``, ``bui
 swap landing on one sample, ``ENABLE``     ``phases`` (one sample, offsets), ``muted`` and ``registers``
 cleared, ``ALIGN`` and offsets             (``ENABLE`` cleared), ``delays`` (``SEARCH`` with ``ENABLE``)
 ``rst_n`` during a write, core-ready rule  ``core_reset`` (``APB_CUT``, rules in *Scripts*)
-register and ``TBL_DATA`` after ``rst_n``  ``core_reset``, performed OKAY at 45 ns and unperformed at 5 ns
+register and ``TBL_DATA`` after ``rst_n``  ``core_reset``, all three outcomes for ``TBL_DATA``
 ``presetn`` during a transfer, first       ``apb_reset``, and the ``pready`` check in every run
 transfer after it, both resets
 ========================================== ==============================================================
 
-Not checked by the bench: a ``TBL_DATA`` write performed with ``PSLVERR``
-(the bench checks that case on registers only), a build stopped by
-``rst_n``, an ``ERR_COUNT`` write in the cycle of a rejection, a weight read
+Not checked by the bench: a build stopped by ``rst_n``, an ``ERR_COUNT`` write in the cycle of a rejection, a weight read
 in the cycle of an update, a counter read while it counts,
 ``CTRL.SEARCH`` written while the loop is
 stopped, ``ENABLE`` cleared after the loop has requested a swap, and the

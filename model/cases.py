@@ -592,11 +592,13 @@ def run_core_reset():
         settle(s)
         s.read(address, m.RESET_VALUES[address])
 
-    # a gain write that rst_n meets stays in the idle page once performed
+    # a gain write that rst_n meets stays in the idle page once performed,
+    # whatever its response (OKAY, unperformed, performed with PSLVERR)
     software_build(s, polynomial(0.8, 0.1, 0, 0, 0, 0, 0.05, 0), polynomial(1.2, 0, -0.1j, 0, 0, 0, 0, 0.02))
-    for bin_index, delay, performed in ((5, 45000, True), (6, 5000, False)):
+    for bin_index, delay, performed, error in ((5, 45000, True, RESPONSE_BY_RULE), (6, 5000, False, RESPONSE_BY_RULE),
+                                               (7, 28800, True, 1)):
         s.write(m.TBL_ADDR, (0 << 8) | (0 << 6) | bin_index, 0)
-        s.apb_cut(m.TBL_DATA, gain_word(q14(-0.5), q14(0.25)), 1, delay, 0, 24, RESPONSE_BY_RULE, performed)
+        s.apb_cut(m.TBL_DATA, gain_word(q14(-0.5), q14(0.25)), 1, delay, 0, 24, error, performed)
         s.wait(0)
         s.read(m.ID)
         s.poll(m.CORE_STATUS, 1, 1, 0, 64)
