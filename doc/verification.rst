@@ -74,7 +74,8 @@ opcode command               arguments
 0x11   ``WAIT_NS``           nanoseconds
 0x20   ``WRITE``             address, data, expected ``PSLVERR`` (0 or 1)
 0x21   ``READ``              address, expected data, mask, expected ``PSLVERR``. Fails when
-                             ``(prdata & mask) != expected`` or the error flag differs
+                             ``(prdata & mask) != expected`` or the error flag differs. An
+                             expected ``PSLVERR`` of 2 takes the core-ready rule below
 0x22   ``POLL``              address, expected data, mask, timeout in slots. Reads until the
                              masked data matches. Fails on a timeout or ``PSLVERR``
 0x23   ``FIGURE``            address, figure code (1 ``window_cycles``). Reads the register
@@ -92,11 +93,38 @@ opcode command               arguments
 0x42   ``WRITE_RESET``       address, data, delay in ps, low slots. Starts a write and, that
                              delay after the write's setup phase, asserts ``rst_n`` for that
                              many slots. The write must end with ``PSLVERR``
+0x43   ``APB_CUT``           address, data, write (0 or 1), delay in ps, ``presetn`` low in ps,
+                             ``rst_n`` low slots, expected ``PSLVERR``. Waits six idle
+                             ``pclk`` cycles, starts the transfer, and that delay after its
+                             setup edge pulls down ``presetn``, ``rst_n`` or both (0 leaves
+                             one alone). A transfer that ends is checked against the
+                             expected flag, where 2 takes the ``rst_n`` rule below. The next
+                             APB command starts on the first ``pclk`` edge after the last
+                             reset rises
 0x50   ``LATENCY``           none. Measures the latency of each branch on the next non-zero
                              valid sample after zeros and prints ``FIGURE latency_a_cycles``
                              and ``FIGURE latency_b_cycles``
 0xFF   ``END``               none
 ====== ===================== ================================================================
+
+The bench places the ``clk_qtr`` rising edges from the release order of the
+specification (``E0`` is the second ``clk_smp`` edge after ``rst_n`` rises,
+``clk_qtr`` rises on ``E0 + 1`` and every fourth edge after it, and the core
+reset clears on ``E0 + 8``), and judges two outcomes of *Where requests meet*
+in the interface reference from them:
+
+* Core-ready rule. A qtr access sees the core ready when the core reset
+  cleared before the ``pclk`` edge that precedes its setup edge. It then
+  completes normally, and otherwise with 0 and ``PSLVERR``.
+* ``rst_n`` rule. A write whose transfer ``rst_n`` cuts is performed on the
+  third ``clk_qtr`` rise after the request rises (two ``pclk`` edges after the
+  setup edge), unless ``rst_n`` falls first. Its response is OKAY when a
+  ``pclk`` edge lies between that ``clk_qtr`` rise and the fall of ``rst_n``,
+  and ``PSLVERR`` otherwise.
+
+Where two of these instants are equal the edges race, and the bench takes
+either outcome and prints a note. The bench also fails when ``pready`` is high
+after a ``pclk`` edge with ``presetn`` low.
 
 After a core reset the scoreboard returns to bypass, zero history and sample
 number 0, keeps its table copies (the macros are not reset), and expects
@@ -124,10 +152,24 @@ run (``+test=``)             what it shows
                              (R3).
 ``core_reset``               ``rst_n`` alone in mid-traffic at its minimum length, from a random
                              point, in each cycle of a ``clk_qtr`` period, and in each step of a
-                             register-file write, with an access on the first cycle after the
-                             release (R4, S4).
-``apb_reset``                ``presetn`` alone in the middle of a transfer, and both resets
-                             together.
+                             register-file write (R4, S4). Then ``rst_n`` at 20 ns in each
+                             ``pclk`` cycle of a write and its return to idle, at pseudo-random
+                             phases, and in 1 ns steps from 24.5 to 33.5 ns, where the write
+                             ends with ``PSLVERR`` unperformed, with ``PSLVERR`` performed, or
+                             OKAY. A qtr read starts on the first ``pclk`` cycle after each
+                             release and is judged by the core-ready rule, and every written
+                             register then reads its reset value. Last, ``TBL_DATA`` writes
+                             that ``rst_n`` meets at 45 ns (OKAY), 28.8 ns (performed, with
+                             ``PSLVERR``) and 5 ns (not performed), which a swap to page 0
+                             shows through the gains kept in the macro.
+``apb_reset``                ``presetn`` alone between transfers, and both resets together. Then
+                             ``presetn`` at 20 ns in each ``pclk`` cycle of a write and its
+                             return to idle (14 cycles, pseudo-random phases) and of two reads,
+                             each followed on the first ``pclk`` cycle after the release by a
+                             read that shows whether the write was performed. Then both resets
+                             at 20 ns, falling together in each of 12 ``pclk`` cycles of a
+                             write, with an ``ID`` read on the first cycle after the release
+                             and the register at its reset value once the core is ready.
 ``muted``                    Branch B muted for several windows while A adapts and both keep
                              swapping, then A muted with the loop on, which must keep A's weights
                              (R5, S1). A last search runs with A silent in bypass, where lane A's
@@ -141,6 +183,39 @@ run (``+test=``)             what it shows
 ``build``                    Software weights, a software build and a swap, checking the table
                              build against the model.
 ============================ ========================================================================
+
+Where requests meet
+-------------------
+
+Each outcome that *Where requests meet* in the interface reference states is
+checked as follows:
+
+========================================== ==============================================================
+outcome                                    check
+========================================== ==============================================================
+refused writes, ``TBL_ADDR`` and ``BIN``   ``registers``, ``saturation``
+page 0 read in bypass during a build       every DAC output of the runs that build in bypass with traffic
+                                           (``core_reset``, ``apb_reset``, ``phases``, ``saturation``,
+                                           ``build``, and the loop's first build in ``workload``,
+                                           ``first_swap``, ``delays``, ``gaps``). The macro models make
+                                           a same-edge collision unknown, and a counting copy of them
+                                           found 1 to 5 collisions per macro in each of the six runs
+                                           tried
+idle page writes in page 0 and page 1      every DAC output of ``phases``, ``build``, ``saturation``
+                                           and the learning runs
+swap landing on one sample, ``ENABLE``     ``phases`` (one sample, offsets), ``muted`` and ``registers``
+cleared, ``ALIGN`` and offsets             (``ENABLE`` cleared), ``delays`` (``SEARCH`` with ``ENABLE``)
+``rst_n`` during a write, core-ready rule  ``core_reset`` (``APB_CUT``, rules in *Scripts*)
+register and ``TBL_DATA`` after ``rst_n``  ``core_reset``, all three outcomes for ``TBL_DATA``
+``presetn`` during a transfer, first       ``apb_reset``, and the ``pready`` check in every run
+transfer after it, both resets
+========================================== ==============================================================
+
+Not checked by the bench: a build stopped by ``rst_n``, an ``ERR_COUNT`` write in the cycle of a rejection, a weight read
+in the cycle of an update, a counter read while it counts,
+``CTRL.SEARCH`` written while the loop is
+stopped, ``ENABLE`` cleared after the loop has requested a swap, and the
+exact ``STATUS`` fields at a landing, which the scripts mask.
 
 R1 to R8 are the plan review's cases and S1 to S5 those of the second
 review (*Design review*).
@@ -161,6 +236,24 @@ Own scripts
   write reaches a branch as ``G1``, so an own-table write never carries the
   ``G1`` mask. Its self-tests run the same proof at ``TAPS = 2`` and with
   ``delay_valid`` cut free, and both must fail.
+
+  The same target proves the request order between the solver and the
+  correlator. The correlator does not clear its stage flags when an
+  operation starts, so a search that started in the ``clk_half`` cycle
+  after an accumulation ended would end on that accumulation's done flag.
+  A second task on ``dpd_solver`` shows that a correlator request goes out
+  only while ``corr_ack_q`` matches the requests, and only after a capture
+  that finished after the last ``corr_ack``, given that the correlator and
+  the capture acknowledge only outstanding requests. It also shows that a
+  capture is armed only while the correlator and the capture unit are idle,
+  so a new window never overwrites one that the correlator still reads. A proof on
+  ``dpd_correlator`` (``tests/formal/correlator.sby``) takes that order as
+  its environment, with ``clk_qtr`` rising on every other ``clk_half``
+  edge, and shows that every search or accumulation starts with all stage
+  flags clear. Its self-test lets the solver act on ``corr_ack`` in the
+  cycle it changes, and fails one cycle after an accumulation ends. The
+  solver self-test cuts ``corr_busy`` free and fails when a capture is
+  armed while the correlator is busy.
 * The scan shift simulation (``make scan-shift``) writes the netlist of a
   layout, traces each of the 16 chains from ``scan_in`` to ``scan_out``
   through the SI pins, and shifts a pseudo-random pattern through all of
