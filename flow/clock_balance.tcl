@@ -10,6 +10,11 @@
 set ::balance_tolerance 15.0
 set ::balance_cell BUFx4_ASAP7_75t_L
 set ::balance_step 25.0
+# A buffer at a clock gate's clock pin adds about twice that: 47 ps for a
+# gap of 23 ps in a trial on place_k, 45.8 ps for a gap of 26.0 ps on
+# place_o, which made clk_qtr the latest clock and lifted every root target
+# by about 25 ps.
+set ::gate_step 46.0
 set ::balance_rounds 4
 # The root chains take a finer step than the branches, because the crossing
 # pairs leave little room.
@@ -173,9 +178,12 @@ foreach {mux clock} {u_clocks.u_half_mux.u_mux clk_half u_clocks.u_qtr_mux.u_mux
     puts "clock_balance: $clock branches [dict map {name mean} $means {format %.1f $mean}]"
     set inserted 0
     dict for {name mean} $means {
-      # Rounded down: one buffer at a gate's clock pin, far from the trunk,
-      # added 47 ps for a gap of 23 ps in a trial.
-      set count [expr {int(floor(($latest - $mean) / $::balance_step))}]
+      # Rounded down, so that no branch is pushed past the latest one
+      set step $::balance_step
+      if {[string match ICG* [[[$block findInst [file dirname $name]] getMaster] getName]]} {
+        set step $::gate_step
+      }
+      set count [expr {int(floor(($latest - $mean) / $step))}]
       if {$latest - $mean <= $::balance_tolerance || $count == 0} {
         continue
       }

@@ -1,7 +1,7 @@
 # AFTER THE CLOCK TREE
-# 1. A register left inside a tree, and each macro clock pin (pre_cts.tcl
-#    took them off), go onto the leaf net of their tree whose driver is
-#    nearest.
+# 1. A register left inside a tree goes onto the leaf net of its tree whose
+#    driver is nearest. Each macro clock pin (pre_cts.tcl took them off)
+#    gets its own buffer on the net above such a leaf.
 # 2. The dividers and the clock muxes' bypass inputs move to the clk_smp
 #    root, ahead of the clk_smp tree, so that a divided tree starts from the
 #    root instead of from a leaf. The clock gates join their divided trunk.
@@ -158,11 +158,15 @@ foreach iterm [sinks_inside_trees] {
     [[$iterm getMTerm] getName] [$net getName] [$leaf getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Each macro clock pin goes onto the register leaf net whose driver is
-# nearest to it. (Run route_h measured from the nearest register instead:
-# u_cap_b's clock pin went onto a leaf whose buffer stood about 29 um away,
-# and the register beside the macro, u_correlator.reading, had 83 ps of
-# clock slew at TT on that long branch, against 60.)
+# Each macro clock pin gets its own buffer on the net above the register
+# leaf whose driver is nearest, so that it arrives with the leaf buffers'
+# registers instead of after them. On a leaf the table macros' read clocks
+# were the latest clk_smp sinks, 30 ps after the mean (run clk-2), with up to
+# 65 ps of slew at SS. (Run route_h measured from the nearest register
+# instead: u_cap_b's clock pin went onto a leaf whose buffer stood about
+# 29 um away, and the register beside the macro, u_correlator.reading, had
+# 83 ps of clock slew at TT on that long branch, against 60.)
+set macro_taps {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin root_name
   if {[$block findNet $root_name] eq "NULL"} {
@@ -173,10 +177,33 @@ foreach entry $::macro_clock_pins {
   if {$best eq "NULL"} {
     error "post_cts: no register of $root_name for $inst_name/$pin"
   }
-  $macro_iterm connect $best
-  puts [format "post_cts: %s/%s on %s (its driver %.1f um away)" $inst_name $pin [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set leaf_buffer "NULL"
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  $macro_iterm connect $parent
+  lappend macro_taps [list $inst_name $pin [$parent getName]]
+  puts [format "post_cts: %s/%s on %s, the net above %s (%.1f um away)" $inst_name $pin \
+    [$parent getName] [$leaf_buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# The buffers stand beside the macro pins.
+estimate_parasitics -placement
+foreach tap $macro_taps {
+  lassign $tap inst_name pin parent_name
+  set box [[[$block findInst $inst_name] findITerm $pin] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+  set macro_name [string map {. _} $inst_name]_$pin
+  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -net [get_nets $parent_name] \
+    -load_pins [get_pins $inst_name/$pin] -location $location \
+    -buffer_name clkmacro_$macro_name -net_name clkmacro_net_$macro_name
+}
+detailed_placement
+estimate_parasitics -placement
 
 # 2. Dividers and bypass inputs on the root
 set port_net [[$block findBTerm clk_smp] getNet]

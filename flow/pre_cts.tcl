@@ -83,8 +83,9 @@ foreach {name pin} {
 puts "pre_cts: [llength $::root_clock_pins] divider and gate clock pins off the clock nets"
 
 # The macros' clock pins leave the clock nets while the tree is built, so
-# that the tree builder makes no separate macro tree. post_cts.tcl hangs
-# each of them on the nearest leaf net of its own clock's register tree.
+# that the tree builder makes no separate macro tree. post_cts.tcl gives
+# each of them its own buffer beside the nearest leaf of its own clock's
+# register tree.
 set ::macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
