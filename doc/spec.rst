@@ -634,9 +634,13 @@ the ``clk_smp`` tree, so that a divided tree starts as early as it can. A
 strong buffer after each divided mux drives the trunk to its tree.
 
 The macros' clock pins are taken off the clock nets while the trees are
-built, and then join the nearest leaf net of their own clock's register
-tree. The tree builder would otherwise give them a separate macro tree,
-clocked well before the registers that they exchange data with.
+built. The tree builder would otherwise give them a separate macro tree,
+clocked well before the registers that they exchange data with. Each then
+gets its own buffer beside the pin, on the net above the nearest leaf of its
+own clock's register tree, so that it arrives with the leaf registers. No
+register or macro clock pin may stay on a net that also drives tree
+buffers: the tree step moves such a register to the nearest leaf of its own
+tree and stops if one remains.
 
 Registers of ``clk_smp`` exchange data with both divided clocks in one
 ``clk_smp`` cycle, so the three trees are balanced on their mean insertion
@@ -657,6 +661,60 @@ latency difference at a crossing pair         40 ps
 A crossing pair is a launch and capture register where ``clk_smp`` meets
 ``clk_half`` or ``clk_qtr``. The insertion delay counts from the
 ``clk_smp`` pin, so that a divided clock's includes the divider.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The ``clk_smp`` pin sits on the east edge at the band boundary
+(x = 196.5 um, y = 88.5 um), so the farthest register of the
+196.6 x 164.5 um die lies about 280 um of wire away. The dividers, the
+bypass muxes and the root and trunk drivers stand beside the pin. The
+budget is the mean clock arrival at SS in ``func`` over each clock's
+registers and macro clock pins, split by segment, each segment with the
+wire that it drives. Its figures are those of the tree step of run
+``clk-2`` (placement parasitics, clock wires estimated on M5).
+
+=================================== ========= ========== =========
+segment (ps)                        clk_smp   clk_half   clk_qtr
+=================================== ========= ========== =========
+port and root driver                32        32         32
+divider flop and bypass mux                   88         86
+trunk driver and trunk wire                   41         84
+clock gate and branch balance                 26         10
+root balance                        88
+tree levels                         212       146        135
+mean                                333       333        347
+latest sink above the mean          30        27         37
+insertion delay (latest sink)       363       360        384
+limit                               350       420        420
+=================================== ========= ========== =========
+
+* ``clk_smp`` cannot come earlier than ``clk_half``. The crossing pairs
+  hold its mean on the earlier divided clock's, and the root balance pads
+  its own tree (about 245 ps) up to it. Its insertion delay is therefore the
+  ``clk_half`` mean plus its own latest sink above the mean, which must stay
+  under 17 ps.
+* A tree level costs 27 to 37 ps of cell (BUFx12 SLVT) and under 5 ps of
+  wire, except the level that crosses the die (up to 14 ps). A leaf buffer
+  drives up to 30 sinks within 60 um.
+* The divided clocks pay 120 to 130 ps ahead of their trees, half of it in
+  the divider flop.
+* The branch balance of a divided trunk must not push the gated branch past
+  the free one. A buffer at a clock gate's pin adds about 46 ps, twice the
+  step at a tree root, so gaps are counted in that step there.
+
+Wire is 9 to 14% of the routed insertion delay. In the routed layout of
+run ``release_1`` the leaf nets took M2 and M3 and the upper levels M4 and
+M5, with hardly any M6 and no M7. The extraction rules give 30 ohm/um on M2
+and M3, 18 to 19 ohm/um on M4 and M5 and 12 ohm/um on M6 and M7, against
+the 19 ohm/um of the tree step's M5 estimate. The only wires that count are
+the trunks from the east edge: ``clk_qtr`` runs 200 um to its tree (45 ps
+routed, mostly on M4), ``clk_half`` 100 um (16 ps), the ``clk_smp`` balance
+chain about 110 um (15 ps) and ``pclk`` 275 um (86 ps). Every other clock
+net came within 1.0 to 1.5 times its bounding box and under 6 ps. The tree step's estimate lay 3 to 6% above the routed
+and extracted figure in ``release_1`` (mean insertion 505.0 / 510.1 /
+498.7 ps against 476.7 / 495.8 / 470.7 ps), so the budget holds at the
+tree step with that margin.
 
 Timing sign-off
 ~~~~~~~~~~~~~~~
