@@ -513,8 +513,11 @@ The APB side also synchronizes the core's released state (``core ready``).
 While core ready is low, an access to a qtr register completes at once with
 ``PSLVERR`` and no effect, and a transfer already waiting completes with
 ``PSLVERR`` and lowers ``req``. A write performed just before ``rst_n``
-reaches the qtr side is undone by the reset itself, so ``PSLVERR`` still
-means that the write left no trace.
+reaches the qtr side is undone by the reset itself in the registers, but
+not in the table memories, which no reset clears. A ``TBL_DATA`` write, or
+a table build cut short by ``rst_n``, can therefore leave its data in the
+idle page although the transfer ends with ``PSLVERR``. The exact outcomes
+are stated in the interface description (Where requests meet).
 
 Modes
 ~~~~~

@@ -6,5 +6,7 @@ export SKIP_REPORT_METRICS = 1
 # clock tree step's repair as it stands.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Slew and capacitance are repaired again on the global routes.
+# Clock nets route on M4 to M7. Slew and capacitance are repaired again on
+# the global routes.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl

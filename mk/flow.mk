@@ -40,7 +40,7 @@ GPL_INPUTS       = $(FLOW_ROOT)/flow/scan_stitch.tcl
 DPL_INPUTS       = $(FLOW_SETTINGS)
 CTS_INPUTS       = $(addprefix $(FLOW_ROOT)/flow/,design.mk cts.mk pre_cts.tcl post_cts.tcl clock_balance.tcl shift_hold.tcl cts_setup.tcl) \
                    $(FLOW_ROOT)/constraints/dpd_shift.sdc
-GRT_INPUTS       = $(addprefix $(FLOW_ROOT)/flow/,route.mk grt_repair.tcl)
+GRT_INPUTS       = $(addprefix $(FLOW_ROOT)/flow/,route.mk grt_layers.tcl grt_repair.tcl)
 ROUTE_INPUTS     = $(FLOW_ROOT)/flow/route.mk
 FINISH_INPUTS    = $(FLOW_ROOT)/flow/final_report_rc.tcl
 
