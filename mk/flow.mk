@@ -77,9 +77,9 @@ place: global-place
 	@$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_6_report_place >/dev/null
 	@grep -E "^(cells|clock|hold) " $(FLOW_LOGS)/3_6_report_place.log
 
-# The tree step repairs functional timing; flow/shift_hold.tcl then repairs
-# the shift-mode hold misses on its database, and flow/cts_setup.tcl the
-# functional setup misses that those repairs made.
+# The tree step repairs functional setup; flow/shift_hold.tcl then repairs
+# functional hold one corner a session and shift-mode hold, and
+# flow/cts_setup.tcl the functional setup misses that those repairs made.
 cts: place
 	$(call flow_stage,cts,place,$(CTS_INPUTS),do-4_1_cts run RUN_SCRIPT=$(FLOW_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold,,$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run do-4_cts RUN_SCRIPT=$(FLOW_ROOT)/flow/cts_setup.tcl RUN_LOG_NAME_STEM=4_3_cts_setup)
 
