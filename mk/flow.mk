@@ -35,7 +35,7 @@ FLOW_SETTINGS = $(FLOW_ROOT)/flow/config.mk
 FLOW_SDC      = $(FLOW_ROOT)/constraints/dpd_func.sdc
 
 SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SETTINGS)
-FLOORPLAN_INPUTS = $(FLOW_SDC) $(addprefix $(FLOW_ROOT)/flow/,scan_swap.tcl floorplan_geometry.tcl pins.tcl macros.tcl halos.tcl pdn.tcl check_grid.tcl)
+FLOORPLAN_INPUTS = $(FLOW_SDC) $(FLOW_ROOT)/constraints/pin_order.txt $(addprefix $(FLOW_ROOT)/flow/,scan_swap.tcl floorplan_geometry.tcl pins.tcl macros.tcl halos.tcl pdn.tcl check_grid.tcl)
 GPL_INPUTS       = $(FLOW_ROOT)/flow/scan_stitch.tcl
 DPL_INPUTS       = $(FLOW_SETTINGS)
 CTS_INPUTS       = $(addprefix $(FLOW_ROOT)/flow/,design.mk cts.mk pre_cts.tcl post_cts.tcl clock_balance.tcl shift_hold.tcl cts_setup.tcl) \
