@@ -54,6 +54,7 @@ SIGNOFF_LOGS   = $(FLOW_BUILD)/signoff-checks
 
 signoff:
 	$(MAKE) finish
+	$(MAKE) views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/verdicts.txt
 	@for check in $(SIGNOFF_CHECKS); do \
