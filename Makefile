@@ -33,17 +33,18 @@ test:
 # the full flow (make place, make signoff) reports with both passes on.
 CI_FLOW = FLOW_NAME=ci FLOW_OVERRIDES='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0'
 
-# With make -j2 (as .ci/run calls it) the simulations and the layout part
-# run side by side; each part runs its own steps in order.
-ci: ci-tests ci-layout
+# With make -j2 (as .ci/run calls it) the layout part and the simulations
+# run side by side. The layout part is the longer, so it starts first. The
+# checks on the placed database run side by side, and the early sign-off
+# run is the longest of them.
+ci: ci-layout ci-tests
 
 ci-tests:
 	$(MAKE) -j1 cases-check model-test solver-proof test phase phase-selftest xcheck xcheck-selftest
 
 ci-layout:
-	$(MAKE) -j1 ci-flow $(CI_FLOW)
-	$(MAKE) -j1 early $(CI_FLOW)
-	$(MAKE) -j1 check-floorplan-selftest $(CI_FLOW) FLOORPLAN_ODB=$(ROOT)/build/ci/results/asap7/dpd/base/3_3_place_gp.odb
+	$(MAKE) -j1 global-place $(CI_FLOW)
+	$(MAKE) -j3 early ci-flow check-floorplan-selftest $(CI_FLOW) FLOORPLAN_ODB=$(ROOT)/build/ci/results/asap7/dpd/base/3_3_place_gp.odb
 
 # FULL SIGN-OFF
 # Rebuilds the layout from the sources, then runs the sign-off command and
