@@ -31,7 +31,14 @@ test:
 # included (trial on the RTL of commit 64931db). The checks below judge the
 # floorplan, pins, macros, chains and constraints, not placed timing, which
 # the full flow (make place, make signoff) reports with both passes on.
-CI_FLOW = FLOW_NAME=ci FLOW_OVERRIDES='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0'
+# For the same reason CI reads the slow corner alone, so that each step
+# reads half the Liberty files, and gives the floorplan's setup repair a
+# margin of -10 ns, so that it stops at once: it took 76 s to resize 501
+# cells. The starting utilization is then taken before repair, as the
+# floorplan check defines it (54.3%, against 54.4% after repair, on the RTL
+# of commit 336f319). Synthesis reads neither setting, so CI places the
+# flow's own netlist.
+CI_FLOW = FLOW_NAME=ci FLOW_OVERRIDES='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 CORNERS= SETUP_SLACK_MARGIN=-10000'
 
 # With make -j2 (as .ci/run calls it) the layout part and the simulations
 # run side by side. The layout part is the longer, so it starts first. The
