@@ -20,8 +20,10 @@ model-test:
 	python3 model/test_model.py
 
 # LANDING CHECKS
+TEST_JOBS ?=
+
 test:
-	signoff run signoff/dpd.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/dpd.toml $(TEST_JOBS) --only lock,design,bench,coverage,mutants
 
 # The flow stops after global placement in CI, so the floorplan checks read
 # that database. CI places in a folder of its own without the placer's
@@ -42,12 +44,15 @@ CI_FLOW = FLOW_NAME=ci FLOW_OVERRIDES='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVE
 
 # With make -j2 (as .ci/run calls it) the layout part and the simulations
 # run side by side. The layout part is the longer, so it starts first. The
-# checks on the placed database run side by side, and the early sign-off
-# run is the longest of them.
+# technology mapping in its synthesis runs on one core for about ten
+# minutes, and it had 82% of a core while the sign-off command ran with
+# its default core count, so the simulations run at a lower priority and
+# give that command six cores. The checks on the placed database run side
+# by side, and the early sign-off run is the longest of them.
 ci: ci-layout ci-tests
 
 ci-tests:
-	$(MAKE) -j1 cases-check model-test solver-proof test phase phase-selftest xcheck xcheck-selftest
+	nice -n 10 $(MAKE) -j1 cases-check model-test solver-proof test phase phase-selftest xcheck xcheck-selftest TEST_JOBS='-j 6'
 
 ci-layout:
 	$(MAKE) -j1 global-place $(CI_FLOW)
