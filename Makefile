@@ -20,8 +20,10 @@ model-test:
 	python3 model/test_model.py
 
 # LANDING CHECKS
+TEST_JOBS ?=
+
 test:
-	signoff run signoff/dpd.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/dpd.toml $(TEST_JOBS) --only lock,design,bench,coverage,mutants
 
 # The flow stops after global placement in CI, so the floorplan checks read
 # that database. CI places in a folder of its own without the placer's
@@ -31,19 +33,30 @@ test:
 # included (trial on the RTL of commit 64931db). The checks below judge the
 # floorplan, pins, macros, chains and constraints, not placed timing, which
 # the full flow (make place, make signoff) reports with both passes on.
-CI_FLOW = FLOW_NAME=ci FLOW_OVERRIDES='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0'
+# For the same reason CI reads the slow corner alone, so that each step
+# reads half the Liberty files, and gives the floorplan's setup repair a
+# margin of -10 ns, so that it stops at once: it took 76 s to resize 501
+# cells. The starting utilization is then taken before repair, as the
+# floorplan check defines it (54.3%, against 54.4% after repair, on the RTL
+# of commit 336f319). Synthesis reads neither setting, so CI places the
+# flow's own netlist.
+CI_FLOW = FLOW_NAME=ci FLOW_OVERRIDES='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 CORNERS= SETUP_SLACK_MARGIN=-10000'
 
-# With make -j2 (as .ci/run calls it) the simulations and the layout part
-# run side by side; each part runs its own steps in order.
-ci: ci-tests ci-layout
+# With make -j2 (as .ci/run calls it) the layout part and the simulations
+# run side by side. The layout part is the longer, so it starts first. The
+# technology mapping in its synthesis runs on one core for about ten
+# minutes, and it had 82% of a core while the sign-off command ran with
+# its default core count, so the simulations run at a lower priority and
+# give that command six cores. The checks on the placed database run side
+# by side, and the early sign-off run is the longest of them.
+ci: ci-layout ci-tests
 
 ci-tests:
-	$(MAKE) -j1 cases-check model-test solver-proof test phase phase-selftest xcheck xcheck-selftest
+	nice -n 10 $(MAKE) -j1 cases-check model-test solver-proof test phase phase-selftest xcheck xcheck-selftest TEST_JOBS='-j 6'
 
 ci-layout:
-	$(MAKE) -j1 ci-flow $(CI_FLOW)
-	$(MAKE) -j1 early $(CI_FLOW)
-	$(MAKE) -j1 check-floorplan-selftest $(CI_FLOW) FLOORPLAN_ODB=$(ROOT)/build/ci/results/asap7/dpd/base/3_3_place_gp.odb
+	$(MAKE) -j1 global-place $(CI_FLOW)
+	$(MAKE) -j3 early ci-flow check-floorplan-selftest $(CI_FLOW) FLOORPLAN_ODB=$(ROOT)/build/ci/results/asap7/dpd/base/3_3_place_gp.odb
 
 # FULL SIGN-OFF
 # Rebuilds the layout from the sources, then runs the sign-off command and
