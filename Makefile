@@ -46,19 +46,23 @@ ci-layout:
 	$(MAKE) -j1 check-floorplan-selftest $(CI_FLOW) FLOORPLAN_ODB=$(ROOT)/build/ci/results/asap7/dpd/base/3_3_place_gp.odb
 
 # FULL SIGN-OFF
-# Rebuilds the layout from the sources, then runs the sign-off command and
-# the project's own checks. Every check runs, whatever the others give, and
-# the verdicts end the log.
+# Rebuilds the layout from the sources and runs the ECO stage on the routed
+# database (mk/eco.mk), then runs the sign-off command and the project's
+# own checks on the ECO's database. Every check runs, whatever the others
+# give, and the verdicts end the log.
 SIGNOFF_CHECKS = signoff-run clock-report slvt-share check-floorplan phase scan-shift xcheck
 SIGNOFF_LOGS   = $(FLOW_BUILD)/signoff-checks
+SIGNOFF_ODB    = $(ECO_RESULTS)/6_final.odb
 
 signoff:
 	$(MAKE) finish
+	$(MAKE) eco
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/verdicts.txt
 	@for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check FLOORPLAN_ODB=$(FLOW_RESULTS)/6_final.odb \
-	      SCAN_ODB=$(FLOW_RESULTS)/6_final.odb > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$check SIGNOFF_FLOW=$(ECO_NAME) FLOORPLAN_ODB=$(SIGNOFF_ODB) \
+	      SCAN_ODB=$(SIGNOFF_ODB) SLVT_ODB=$(SIGNOFF_ODB) CLOCK_ODB=$(SIGNOFF_ODB) \
+	      CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
 	    echo "$$check PASS" >> $(SIGNOFF_LOGS)/verdicts.txt; \
 	  else \
 	    echo "$$check FAIL (log $(SIGNOFF_LOGS)/$$check.log)" >> $(SIGNOFF_LOGS)/verdicts.txt; \
@@ -73,6 +77,8 @@ SIGNOFF_CORES ?= 10
 # Only SIGNOFF PASS passes here. OPEN, with every miss on the pending list,
 # still leaves the design unsigned. The run writes its figures to
 # runs/signoff.csv.
+SIGNOFF_FLOW ?= $(FLOW_NAME)
+
 signoff-run:
-	signoff run signoff/dpd.toml -D flow=$(FLOW_NAME) -j $(SIGNOFF_CORES) --record | tee $(FLOW_BUILD)/signoff-run.txt
+	signoff run signoff/dpd.toml -D flow=$(SIGNOFF_FLOW) -j $(SIGNOFF_CORES) --record | tee $(FLOW_BUILD)/signoff-run.txt
 	@tail -n 1 $(FLOW_BUILD)/signoff-run.txt | grep -q "^SIGNOFF PASS"

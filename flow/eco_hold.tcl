@@ -10,8 +10,8 @@ set short [endpoints_under min $margin]
 puts "eco: [dict size $short] endpoints under $margin ps of hold at FF"
 
 # Setup at SS of the same endpoints, from sign-off's tables of the source
-# database. A BUFx2 adds about 20 ps at SS, so an endpoint gets buffers only
-# where 60 ps of setup stand.
+# database. A BUFx2 adds about 20 ps at SS, so an endpoint gets one buffer
+# for every 20 ps of setup above ECO_SETUP_KEEP, and three at most.
 set setup_room {}
 set table [open $::env(ECO_SIGNOFF_DIR)/timing/func/SS/sta.tsv]
 while {[gets $table line] >= 0} {
@@ -31,7 +31,11 @@ log_cmd global_route -start_incremental
 # the fast corner alone it would weigh setup at FF only.
 set buffers 0
 dict for {pin slack} $short {
-  if {![dict exists $setup_room $pin] || [dict get $setup_room $pin] < 60.0} {
+  set allowed 0
+  if {[dict exists $setup_room $pin]} {
+    set allowed [expr {min(3, int(([dict get $setup_room $pin] - $::env(ECO_SETUP_KEEP)) / 20.0))}]
+  }
+  if {$allowed < 1} {
     puts [format "eco: %s keeps %.1f ps of hold: setup at SS has no room" $pin $slack]
     continue
   }
@@ -41,7 +45,7 @@ dict for {pin slack} $short {
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   set count 0
   set now $slack
-  while {$now < $margin && $count < 3} {
+  while {$now < $margin && $count < $allowed} {
     insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $load -location $location \
       -buffer_name eco_hold -net_name eco_hold_net
     incr count

@@ -11,9 +11,11 @@ source $::env(FASTROUTE_TCL)
 log_cmd global_route -start_incremental
 
 # Buffer removal and cloning stay off, so that the hold buffers of the tree
-# step stay in and the patch stays small.
+# step stay in and the patch stays small. Rebuffering stays off too: it
+# rebuilds a net's tree from the global routes read back from the guides,
+# which on release_1 did not reach every pin (RSZ-0074 on _074680_).
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-  -skip_buffer_removal -skip_gate_cloning -verbose
+  -skip_buffer_removal -skip_gate_cloning -skip_buffering -verbose
 slack_report "SS after the repair"
 
 eco_release $before setup

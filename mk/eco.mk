@@ -1,42 +1,76 @@
 # ECO ON THE ROUTED DATABASE
-# make eco FLOW_NAME=NAME reads build/NAME's final database and writes the
-# repaired one as the flow folder build/NAME-eco (ECO_NAME), with the three
-# files that sign-off's [files] table reads from a flow folder. Sign-off
-# then judges it with -D flow=NAME-eco.
+# make eco FLOW_NAME=NAME repairs build/NAME's final database into the flow
+# folder build/NAME-eco (ECO_NAME), which holds everything that sign-off and
+# the hand-off read from a flow folder. Sign-off judges it with
+# -D flow=NAME-eco.
 
 ECO_NAME         ?= $(FLOW_NAME)-eco
 ECO_CORES        ?= 4
 ECO_SETUP_MARGIN ?= 3
 ECO_HOLD_MARGIN  ?= 3
+ECO_SETUP_KEEP   ?= 15
 ECO_HOLD_BUFFER  ?= BUFx2_ASAP7_75t_R
-ECO_PATCH_MARGIN ?= 5
-ECO_PATCH_CORES  ?= 2
+ECO_ROUTE_ITER   ?= 20
 
-.PHONY: eco eco-stage
+ECO_BUILD   = $(FLOW_ROOT)/build/$(ECO_NAME)
+ECO_RESULTS = $(ECO_BUILD)/results/asap7/dpd/base
+ECO_SIGNOFF = $(FLOW_ROOT)/build/$(ECO_NAME)-source
+ECO_INPUTS  = $(addprefix $(FLOW_ROOT)/,mk/eco.mk flow/eco_common.tcl flow/eco_setup.tcl flow/eco_hold.tcl \
+              flow/eco_route.tcl flow/eco_patch.py constraints/dpd_func.sdc signoff/dpd.toml)
+ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_KEEP) $(ECO_HOLD_BUFFER) $(ECO_ROUTE_ITER) $(FLOW_DONT_USE)
+
+# Each session runs under /usr/bin/time -v, whose report goes beside the log.
+eco_timed = /usr/bin/time -v -o $(FLOW_LOGS)/$(1).time
+
+.PHONY: eco eco-run eco-stage
+
+# Chained to the stamp of the finish stage, as the flow's own stages are,
+# and stamped in the source folder.
+eco:
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( { cat $(FLOW_STAMPS)/finish 2>/dev/null; cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(ECO_INPUTS)); echo '$(ECO_SETTINGS)'; } | sha256sum | cut -d' ' -f1); \
+	if [ "$$hash" = "$$(cat $(FLOW_STAMPS)/eco 2>/dev/null)" ]; then \
+	  echo "eco: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/eco && \
+	  $(MAKE) --no-print-directory eco-run && \
+	  echo $$hash > $(FLOW_STAMPS)/eco; \
+	fi
 
 # The source database's parasitics come from sign-off's own parasitics
 # check (its SPEF a corner), and so do the setup slacks at SS that the hold
-# step reads from the timing tables that check writes on the way. Only
+# session reads from the timing tables that check writes on the way. Only
 # those files are used, not its verdict.
-eco:
+eco-run:
 	cd $(FLOW_ROOT) && signoff run signoff/dpd.toml --only parasitics -D flow=$(FLOW_NAME) \
 	  --out build/$(ECO_NAME)-source -j $(ECO_CORES) || true
 	@for file in parasitics/SS.spef parasitics/FF.spef timing/func/SS/sta.tsv; do \
-	  test -s $(FLOW_ROOT)/build/$(ECO_NAME)-source/$$file || { echo "eco: sign-off wrote no $$file"; exit 1; }; \
+	  test -s $(ECO_SIGNOFF)/$$file || { echo "eco: sign-off wrote no $$file"; exit 1; }; \
 	done
+	rm -rf $(ECO_BUILD)
 	$(MAKE) --no-print-directory eco-stage FLOW_NAME=$(ECO_NAME) FLOW_CORES=$(ECO_CORES) \
-	  ECO_SOURCE=$(FLOW_RESULTS) ECO_SIGNOFF_DIR=$(FLOW_ROOT)/build/$(ECO_NAME)-source
+	  ECO_SOURCE=$(FLOW_RESULTS) ECO_SIGNOFF_DIR=$(ECO_SIGNOFF)
 
+# Sessions: setup at SS, hold at FF, the route of the changed nets, then the
+# stock final report (6_final.odb, .def, .v, .spef) and GDS.
 eco-stage:
-	@mkdir -p $(FLOW_RESULTS)
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/
 	cp $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/6_1_fill.sdc
-	@rm -f $(FLOW_REPORTS)/6_0_eco_changes.txt
 	ECO_SOURCE_ODB=$(ECO_SOURCE)/6_final.odb ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  $(call eco_timed,6_0_eco_setup) \
 	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=6_0_eco_setup
-	ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
+	ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) \
+	  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) $(call eco_timed,6_0_eco_hold) \
 	  $(ORFS) CORNERS=fast run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold
-	ECO_PATCH_MARGIN=$(ECO_PATCH_MARGIN) $(ORFS) NUM_CORES=$(ECO_PATCH_CORES) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_patch.py RUN_LOG_NAME_STEM=6_0_eco_patch
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
-	@grep -hE "^eco(_patch)?: |DRT-0199|ANT-000" $(addprefix $(FLOW_LOGS)/6_0_eco_,setup.log hold.log patch.log route.log)
-	$(ORFS) do-6_report do-gds
+	ECO_ROUTE_ITER=$(ECO_ROUTE_ITER) $(call eco_timed,6_0_eco_route) \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	$(call eco_timed,6_0_eco_finish) $(ORFS) do-6_report do-gds
+	python3 $(FLOW_ROOT)/flow/eco_patch.py $(ECO_SOURCE)/6_final.def $(FLOW_RESULTS)/6_final.def \
+	  $(FLOW_REPORTS)/6_0_eco_route_nets.txt $(FLOW_REPORTS)/6_0_eco_patch.txt
+	@grep -hE "^eco: |DRT-0199|Number of violations" $(addprefix $(FLOW_LOGS)/6_0_eco_,setup.log hold.log route.log)
+	@for step in setup hold route finish; do \
+	  printf "eco: %-7s %s, peak %s kB\n" $$step \
+	    "$$(sed -n 's/.*Elapsed (wall clock) time (h:mm:ss or m:ss): //p' $(FLOW_LOGS)/6_0_eco_$$step.time)" \
+	    "$$(sed -n 's/.*Maximum resident set size (kbytes): //p' $(FLOW_LOGS)/6_0_eco_$$step.time)"; \
+	done
