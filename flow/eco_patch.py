@@ -22,7 +22,6 @@ def net_wiring(path):
             if text.startswith("- "):
                 name = text.split()[1]
                 elements = []
-                continue
             for part in re.split(r"\+ ROUTED |NEW ", text):
                 part = part.strip(" ;")
                 if re.match(r"M\d|Pad", part):
