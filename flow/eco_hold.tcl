@@ -10,8 +10,9 @@ set short [endpoints_under min $margin]
 puts "eco: [dict size $short] endpoints under $margin ps of hold at FF"
 
 # Setup at SS of the same endpoints, from sign-off's tables of the source
-# database. A BUFx2 adds about 20 ps at SS, so an endpoint gets one buffer
-# for every 20 ps of setup above ECO_SETUP_KEEP, and three at most.
+# database. A BUFx2 in front of a feedback port register took 29 ps at SS on
+# release_1, so an endpoint gets one buffer for every 29 ps of setup above
+# ECO_SETUP_KEEP, and three at most.
 set setup_room {}
 set table [open $::env(ECO_SIGNOFF_DIR)/timing/func/SS/sta.tsv]
 while {[gets $table line] >= 0} {
@@ -33,7 +34,7 @@ set buffers 0
 dict for {pin slack} $short {
   set allowed 0
   if {[dict exists $setup_room $pin]} {
-    set allowed [expr {min(3, int(([dict get $setup_room $pin] - $::env(ECO_SETUP_KEEP)) / 20.0))}]
+    set allowed [expr {min(3, int(([dict get $setup_room $pin] - $::env(ECO_SETUP_KEEP)) / 29.0))}]
   }
   if {$allowed < 1} {
     puts [format "eco: %s keeps %.1f ps of hold: setup at SS has no room" $pin $slack]

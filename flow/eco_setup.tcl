@@ -14,8 +14,12 @@ log_cmd global_route -start_incremental
 # step stay in and the patch stays small. Rebuffering stays off too: it
 # rebuilds a net's tree from the global routes read back from the guides,
 # which on release_1 did not reach every pin (RSZ-0074 on _074680_).
+# Pin swaps stay off because a swapped pin loses its sign-off parasitics in
+# this session (STA-1651), which makes the swap look better than it is. On
+# release_1, 14 swaps read +3.9 ps here and -31.6 ps at sign-off after the
+# route, against -27.1 ps before.
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-  -skip_buffer_removal -skip_gate_cloning -skip_buffering -verbose
+  -skip_buffer_removal -skip_gate_cloning -skip_buffering -skip_pin_swap -verbose
 slack_report "SS after the repair"
 
 eco_release $before setup
