@@ -17,3 +17,20 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enabled;
 
 endmodule
+
+// The tree step gives the clock gates the SLVT flavour at twice the drive.
+module ICGx2_ASAP7_75t_SL (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_R gate (
+    .CLK  (CLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .GCLK (GCLK)
+  );
+
+endmodule
