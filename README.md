@@ -13,37 +13,38 @@ registers are 32-bit APB.
 
 ![routed block](runs/routed.png)
 
-The picture shows run `release_1`, the first `make signoff` from a clean
-checkout (commit 4c6404e: RTL 64931db, tree step of commits de849a8 and
-445d8d8), drawn by `make picture` from its final DEF. Macros are outlined
+The picture shows run `route_p` (flow folder `flow-p`, scripts of commit
+2e03846, RTL 2d11bcc), drawn by `make picture` from its final DEF. Macros are outlined
 and named, standard cells are shaded by unit, and the signal wires on M5 to
 M7 and the M9 supply straps are drawn faint. Synthesis flattens the design,
 so only registers keep their unit's name. Every other cell takes the unit
 of most of the cells that it feeds, or of its neighbours where it feeds no
 cell with a unit. The scan enable tree and the hold buffers on the scan
-chains form a group of their own, and 36 tie cells on macro pins are left
-without a unit. The picture will be redrawn from the next routed run.
+chains form a group of their own, and 52 cells are left without a unit.
 
 ## Status
 
-Not signed off. `make signoff` has been run once from a clean checkout, in
-one invocation (run `release_1`, commit 4c6404e, record
-`runs/release_1.rst`): synthesis to GDS in about 4 hours on 12 threads,
-then the sign-off command (`-j 12 --record`, figures in
-`runs/signoff.csv`) and the own checks, 4 h 51 min in all. The command
-ended in SIGNOFF FAIL with 23 checks passed: electrical failed (slew behind
-one placement buffer), and slack, ir and clocks failed only on their
-pending rows. Of the own checks, the clock report failed (insertion delay,
-crossing pairs at SS); SLVT share, floorplan and scan targets, phase, scan
-shift and four-state simulations passed.
+Not signed off. The latest routed run is `route_p` (record
+`runs/route_p.rst`): the current RTL with the fixed outline, the grid of
+commit 9dfebfa, the reworked tree step and the global-route hooks, run
+stage by stage on 12 threads (the scripts of commit 2e03846; later commits
+change no input of its stages but the pin script, whose pins are equal).
+Detailed route ended with no violation in 1 h 5 min. The sign-off command
+(`-j 10 --record`, figures in `runs/signoff.csv`) ended in SIGNOFF FAIL with 24
+checks passed; ir and clocks failed only on pending rows of `release_1`
+that no longer fail, and slack and electrical are open.
+Open on `route_p`: setup at SS -1.5 ps (4 endpoints), hold at FF -2.5 ps in
+func and -10.4 ps at SS in shift, 16 pins of slew at FF up to 328.1 ps, and
+the clock report's crossing pairs (49.6 ps at SS against 40). Insertion
+delay, static IR drop and clock slew, the largest misses of `release_1`,
+now pass. The ECO stage (`make eco`, called by `make signoff`) repaired
+setup and hold in its sessions on `route_p`, but its route of the changed
+nets left 4 violations, so it produced no database (run `eco_p`).
 
-Later commits have not been through a routed run: the RTL changes
-e64b4e4 and 2d11bcc (placed, `place_o`), the power grid 9dfebfa (judged by
-the sign-off ir check on a trial copy of `route_j`'s layout), the tree step
-a62fa7a (taken through global route on `place_k`'s placement), the slew
-margin 813b1d8 and the ECO stage (`make eco`, not complete, below). Figures
-come from the runs named in each row (run table `runs/runs.csv`, records in
-`runs/`).
+`make signoff` from a clean checkout has been run once, on commit 4c6404e
+(run `release_1`, record `runs/release_1.rst`, 4 h 51 min), and not since.
+Figures come from the runs named in each row (run table `runs/runs.csv`,
+records in `runs/`).
 
 RTL freeze: commit 2f87111. After it, an RTL change needs a reason from a
 report, a review or a failing test. The three last RTL changes before it each
@@ -70,8 +71,15 @@ Closed:
   10 in both branches and 10,240 `clk_half` cycles per window; the bench
   also passes on the synthesized and the final netlist of `route_j`
   (`gatesim`).
-* Coverage 97.5% of lines and 97.1% of branches, in CI (`make test`);
-  mutants 93.3% of 30 and 100% of 20 in control logic (`sig-n3`).
+* Coverage 97.75% of lines and 97.21% of branches, in CI (`make test`);
+  mutants 93.3% of 30 and 100% of 20 in control logic (`route_p`'s
+  sign-off run, same survivors as `sig-n3`).
+* The reset matrix of the requirements in the bench (`core_reset`,
+  `apb_reset`), and every outcome where requests meet on one address or
+  resource stated in the interface description and checked by the bench,
+  except the five that `doc/verification.rst` lists as unchecked. Two
+  k-induction proofs (`make solver-proof`) show that a search or an
+  accumulation always starts with the correlator's stage flags clear.
 * Placement within about 5% of every period at SS on the RTL of commit
   64931db (`place_k`): clk_smp -37.6 ps, clk_half +10.0 ps, clk_qtr
   +182.7 ps against -42, -83 and -167 ps (record `runs/place_k.rst`). The
@@ -82,52 +90,54 @@ Closed:
   (1,673 s before, at 336f319). Synthesis sets the time: its technology
   mapping runs on one core for 6 to 11 minutes, and CI runs it in full
   because the floorplan check judges the synthesized netlist.
-* `make signoff` from a clean checkout in one invocation (`release_1`):
-  routed, filled GDS at full size, global route without overflow, detailed
-  route with 0 violations (1 h 23 min on 12 threads, 32.6 GB). The sign-off
-  command passes placement, size, design, structure, bench, coverage, grid,
-  crossings, equiv, macros, parasitics, corners, lvs, exceptions,
-  constrained, sdc, gatesim, power, mutants, drc, routing, rtl and goals.
+* Routed block without overflow or router violation (`route_p`, 1 h 5 min
+  of detailed route on 12 threads, 32.7 GB). Insertion delay at SS 330.5 /
+  355.5 / 352.0 ps against 350 / 420 / 420, skew at most 52.8 ps (clock
+  report); static IR drop 2.54% on VDD and 2.50% on VSS at SS; clock slew
+  at TT within 60 ps; SLVT share 9.5% (8,654 of 90,620 cells); floorplan
+  and scan targets; scan shift through all 16 chains.
+* The sign-off command on `route_p` passes every check but slack and
+  electrical (open), and ir and clocks, which fail only on pending rows of
+  `release_1` that no longer fail.
 * Phase, four-state and scan shift simulations, the floorplan and scan
   target check, the clock report and the SLVT share check, each seen to fail
-  on a bad input. On `release_1` the scan shift simulation passes all 16
-  chains (8,765 flops), the SLVT share is 10.7% (10,425 of 97,754 cells)
-  and the floorplan and scan target check passes.
+  on a bad input.
+* Hand-off views (`make views`): GDS, LEF abstract, Liberty at SS, TT and
+  FF, netlist, SPEF, stand-alone SDC for both modes and the pin order,
+  each read by its consumer tool on `release_1`'s database (record
+  `runs/handoff_views.rst`). Integration notes in `doc/integration.rst`.
 
-Open (each stands in `signoff/pending` with its figure, from `release_1`):
+Open (each stands in `signoff/pending` with its figure, from `route_p`):
 
-* Setup at SS in func: -27.1 ps on 8 endpoints, the swap counter (worst),
-  the sample counter and two feedback port registers. The registered
-  alignment flags of commit e64b4e4 answer the swap counter, not yet routed.
-  The correlator's basis stage (-18.3 ps in `route_j`) no longer misses.
-* Hold at FF: -14.2 ps in func (3 endpoints) and -6.0 ps in shift (2) on
-  the feedback port `fb_b_data[0]` into the capture registers; SS and TT
-  met.
-* Slew: 22 pins up to 343.6 ps against 320 behind one 70-load placement
-  buffer; commit 813b1d8 gives design repair a 10% margin.
-* Clock slew: 97.3 ps at TT against 60 on one correlator register that
-  hangs on an inner net of the `clk_corr` tree.
-* Static IR drop at SS: 10.18% on VDD and 7.90% on VSS against 3% at
-  `u_tbl_cross_a`. The grid of commit 9dfebfa gave 2.57% and 2.52% in the
-  sign-off ir check on a trial copy of `route_j`'s layout with only the
-  grid rebuilt (record `runs/ir_grid.rst`); its routing cost is not known.
-* Clock insertion at SS (clock report): 516.6 / 547.7 / 491.2 ps against
-  350 / 420 / 420 ps in func; crossing pairs up to 41.8 ps apart at SS
-  against 40 (29.5 at TT and 24.2 at FF pass); skew at most 66.3 ps
-  passes. The tree step of commit a62fa7a gave 363.5 / 360.3 / 383.7 ps
-  and 28.2 ps at the tree step on `place_k`'s placement (record
-  `runs/clock_insertion.rst`): clk_smp still misses by 13.5 ps there.
-* Placement of the current RTL (`place_o`, commit 2d11bcc): clk_smp
-  -54.0 ps against -42 on branch B's cross-term multiplier, which the RTL
-  changes do not touch (`place_k` had -37.6 ps on branch A's).
-* The ECO stage (`make eco`, record `runs/eco_j.rst`) repairs setup at SS
-  and hold at FF on `route_j`'s database in sessions of one corner each
-  (session figures +3.2 ps and +3.3 ps), but its route of the changed nets
-  has not completed: a whole-block detailed route grows like a full route
-  (20.4 GB at 10% of its first pass), and the cut-out patch route left 326
-  violations after its first pass. `make signoff` does not call it.
-* The block is 97,754 cells in `release_1` (the SLVT share check's count)
+* Setup at SS in func: -1.5 ps on 4 endpoints, a multiplier's carry in
+  branch B's tap 0 (`release_1` -27.1 ps on the swap counter).
+* Hold at FF: -2.5 ps in func on the feedback port `fb_b_data[0]` into
+  the capture registers; in shift -10.4 ps at SS and -2.7 ps at TT on
+  `scan_in[2]` into a correlator lane register's SI pin, -1.8 ps at FF.
+* Slew at FF: 16 pins up to 328.1 ps against 320, all loads of one
+  85-load placement buffer, which the repair on the global routes did not
+  see.
+* Crossing pairs (clock report): 49.6 ps at SS (30 pairs over 40), 46.1 at
+  TT, 44.1 at FF, from `u_swap`'s `clk_smp` registers into
+  `u_apb.response_data` on `clk_qtr`; 38.9 ps at SS at the tree step.
+* The ECO stage (`make eco`, records `runs/eco_stage.rst` and
+  `runs/route_p.rst`) completes on `release_1`'s database (0 violations,
+  6.5 GB, 38 min) but left 4 router violations on M2 on `route_p`'s, so
+  `make signoff` stops there. Its sessions reached +3.4 ps setup at SS and
+  +3.0 ps hold at FF on `route_p`.
+* The SS Liberty model of the block times the ports 6 to 94 ps more
+  hopefully than the flat netlist (`make views-boundary`, record
+  `runs/handoff_views.rst`).
+* `pready` clears only on a `pclk` edge, so when `presetn` falls while it
+  is high it stays high until the next edge; the interface description
+  tells the master to ignore it in reset.
+* Placement of the current RTL (`place_p`, record `runs/place_p.rst`):
+  clk_smp -56.3 ps against -42 on branch B's cross-term multiplier, from
+  where the placer puts the multiplier cones, not from their logic.
+* The block is 90,620 cells in `route_p` (the SLVT share check's count)
   against the plan's 50,000.
+* Release 1.0 (a clean-checkout `make signoff` with the views and
+  `signoff run --release`) has not been run.
 
 Surviving mutants (run `sig-n3`, whose mutants check reads "28 of 30 caught (1 others proved equivalent, 1 set aside)"):
 
@@ -160,33 +170,33 @@ the `muted` run (`SEARCH_PEAK` with branch A silent) catches
 |---|---|---|---|
 | transmit in to DAC out, both branches | at most 12 cycles, equal | 10 and 10 | bench, `+test=workload` |
 | window accumulation | at most 22,528 `clk_half` cycles | 10,240 | bench, `+test=workload` |
-| bench on RTL and netlists | 12 runs pass | pass on RTL, synthesized and final netlist | `release_1` (RTL 64931db); RTL of 2d11bcc: `sig-n3` |
-| coverage | 90% lines and branches | 97.5% and 97.1% | `sig-n3` (RTL 2d11bcc) |
-| mutants | 85% of 30, 70% of 20 | 93.3% and 100% (two survivors, below) | `sig-n3` (RTL 2d11bcc) |
+| bench on RTL and netlists | 12 runs pass | pass on RTL, synthesized and final netlist | `route_p` |
+| coverage | 90% lines and branches | 97.75% and 97.21% | `route_p` (RTL 2d11bcc) |
+| mutants | 85% of 30, 70% of 20 | 93.3% and 100% (two survivors, below) | `route_p` (RTL 2d11bcc) |
 | dividers in a fixed phase, swap in each `clk_qtr` phase | pass | pass | `make phase` |
 | no unknown control output after reset | pass | pass | `make xcheck` |
-| starting utilization | 54% | 54.3% | `place_e8_split`, commit 5e913b3 |
-| placed cells | about 50,000 | 88,509 placed, 97,754 routed; 87,296 placed on the current RTL | `release_1`, `place_o` |
-| clk_smp WNS at placement | at least -42 ps | -37.6 ps (RTL 64931db); -54.0 ps on the current RTL | `place_k` and `release_1`; `place_o` (2d11bcc) |
-| clk_half WNS at placement | at least -83 ps | +10.0 ps (RTL 64931db); -10.9 ps on the current RTL | `place_k` and `release_1`; `place_o` (2d11bcc) |
-| clk_qtr WNS at placement | at least -167 ps | +182.7 ps (RTL 64931db); +212.7 ps on the current RTL | `place_k` and `release_1`; `place_o` (2d11bcc) |
-| SLVT share | at most 35% of cells | 10.7% | `release_1` |
-| setup, both modes, SS/TT/FF | no violation | -27.1 ps (func SS, 8 endpoints); the rest met | `release_1` |
-| hold, both modes, SS/TT/FF | no violation | -14.2 ps at FF in func (3 endpoints), -6.0 ps in shift (2); SS and TT met | `release_1` |
-| insertion delay at SS | 350 / 420 / 420 ps | 516.6 / 547.7 / 491.2 ps (func); 363.5 / 360.3 / 383.7 ps at the tree step with commit a62fa7a | clock report on `release_1`; on the tree database of `clk-2` (record `runs/clock_insertion.rst`) |
-| skew within each clock | 80 ps | at most 66.3 ps | clock report on `release_1` |
-| crossing latency match | 40 ps | 41.8 ps at SS, 29.5 at TT, 24.2 at FF | clock report on `release_1` (`route_j`: 53.7 at SS) |
-| routing | no overflow, no violation | 0 and 0 | `release_1` |
-| static IR drop at SS | at most 3% per rail | 10.18% VDD, 7.90% VSS; 2.57% and 2.52% with the grid of 9dfebfa on a trial copy of `route_j` | `release_1`; `trial-m3` (record `runs/ir_grid.rst`) |
-| power on the bench workload | figure | 69.3 mW (estimate) | `release_1` |
-| DRC, LVS | clean | DRC clean in the judged rules on 68 of 340 windows (31,090 markers in 20 rules that stock blocks break too, not judged), LVS pass | `release_1` |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL, 23 checks pass; electrical fails; slack, ir and clocks open | `release_1` |
+| starting utilization | 54% | 54.3%, outline fixed at 196.569 by 164.468 um (32,329.3 um², limit 32,400) | `place_e8_split`, commit 5e913b3; `route_p` |
+| placed cells | about 50,000 | 87,320 placed, 90,620 routed | `place_p`, `route_p` |
+| clk_smp WNS at placement | at least -42 ps | -37.6 ps (RTL 64931db); -56.3 ps on the current RTL | `place_k`; `place_p` (2d11bcc) |
+| clk_half WNS at placement | at least -83 ps | +10.0 ps (RTL 64931db); -35.4 ps on the current RTL | `place_k`; `place_p` (2d11bcc) |
+| clk_qtr WNS at placement | at least -167 ps | +182.7 ps (RTL 64931db); +339.4 ps on the current RTL | `place_k`; `place_p` (2d11bcc) |
+| SLVT share | at most 35% of cells | 9.5% | `route_p` |
+| setup, both modes, SS/TT/FF | no violation | -1.5 ps (func SS, 4 endpoints); the rest met | `route_p` (`release_1`: -27.1 ps) |
+| hold, both modes, SS/TT/FF | no violation | func: -2.5 ps at FF (6 endpoints); shift: -10.4 ps at SS, -2.7 ps at TT, -1.8 ps at FF | `route_p` |
+| insertion delay at SS | 350 / 420 / 420 ps | 330.5 / 355.5 / 352.0 ps (func) | clock report on `route_p` (`release_1`: 516.6 / 547.7 / 491.2) |
+| skew within each clock | 80 ps | at most 52.8 ps | clock report on `route_p` |
+| crossing latency match | 40 ps | 49.6 ps at SS, 46.1 at TT, 44.1 at FF | clock report on `route_p` (`release_1`: 41.8 at SS) |
+| routing | no overflow, no violation | 0 and 0 | `route_p` |
+| static IR drop at SS | at most 3% per rail | 2.54% VDD, 2.50% VSS | `route_p` (`release_1`: 10.18% and 7.90%) |
+| power on the bench workload | figure | 65.6 mW (estimate) | `route_p` |
+| DRC, LVS | clean | DRC clean in the judged rules on 68 of 340 windows (112,196 markers in 18 rules that stock blocks break too, not judged), LVS pass | `route_p` |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL, 24 checks pass; slack and electrical open; ir and clocks fail only on stale pending rows | `route_p` |
 
 Figures through a macro rest on its typical-only view and are estimates. The
 clock report used the parasitics of the flow's final report.
 
-The DRC figure covers a sample of the block, not all of it. In `release_1`
-the sign-off command's drc check held the final GDS to the database over the
+The DRC figure covers a sample of the block, not all of it. In `route_p`,
+as in `release_1`, the sign-off command's drc check held the final GDS to the database over the
 whole die (no wire or cell missing) and then ran the flow's KLayout deck for
 ASAP7, 258 rules, on 68 of the die's 340 windows. The windows are the die cut
 20 by 17 (about 9.8 by 9.7 um, each read with a 0.6 um margin), and the
@@ -195,8 +205,10 @@ draws another set). Of the 258 rules, 48 are rules that stock ASAP7 blocks
 break too, which the command counts but does not judge: the cell-level rules
 of the kit's cells, spacing rules of M4 to M7 and spacing, width and
 enclosure rules of M8 and M9 that the technology LEF does not give the
-router, and the via array rules under the supply straps. The 31,090 markers
-fall in 20 of them. The other 210 rules gave no marker. The
+router, and the via array rules under the supply straps. In `route_p` the
+112,196 markers fall in 18 of them (31,090 in 20 in `release_1`; the
+denser M7 and M5 straps of the new grid add via array markers). The other
+rules gave no marker. The
 figure leaves out the other 272 windows (four fifths of the area), the 48
 stock rules everywhere, the inside of the macros, which have no layout and
 are read as their LEF pins, and density, which the deck does not check. The
