@@ -254,8 +254,8 @@ Only SIGNOFF PASS from `signoff run signoff/dpd.toml` is signed off.
 | `make synth`, `make place` | flow through synthesis or detailed placement into `build/flow/` |
 | `make ci-flow`, `make early` | flow through global placement with its checks, and `signoff run --early` on it |
 | `make cts`, `make global-route`, `make route`, `make finish` | the later flow stages, through GDS |
-| `make eco FLOW_NAME=NAME` | ECO stage on a routed flow folder, into `build/NAME-eco` (its route of the changed nets has not yet completed, record `runs/eco_j.rst`) |
+| `make eco FLOW_NAME=NAME` | ECO stage on a routed flow folder, into `build/NAME-eco`: setup at SS and hold at FF with sign-off's SPEF, then a detailed route of the changed nets only; it stops if the router leaves a violation (record `runs/eco_stage.rst`) |
 | `make clock-report`, `make slvt-share` | clock report and SLVT share on a layout, each with a `-selftest` target |
 | `make views FLOW_NAME=NAME` | hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for both modes, pin order) into `build/NAME/views/`; `make views-check` reads each with its consumer tool (record `runs/handoff_views.rst`) |
 | `make picture FLOW_NAME=NAME` | the layout picture (macros named, cells shaded by unit) |
-| `make signoff` | rebuilds the layout, runs the sign-off command (`-j 10 --record`, which writes `runs/signoff.csv`) and every own check, and ends with their verdicts |
+| `make signoff` | rebuilds the layout, runs the ECO stage and builds the hand-off views from its database, runs the sign-off command on it (`-j 10 --record`, which writes `runs/signoff.csv`) and every own check, and ends with their verdicts |
