@@ -11,13 +11,13 @@ source $::env(SCRIPTS_DIR)/util.tcl
 # reduced models from that first search when set_load changes. Nets that an
 # earlier session changed have no parasitics here, which makes their paths
 # faster than routed: optimistic for setup and pessimistic for hold.
-proc eco_load {odb spef} {
+proc eco_load {odb spef {sdc dpd_func.sdc}} {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   log_cmd read_db $odb
   source $::env(PLATFORM_DIR)/setRC.tcl
   log_cmd read_spef $spef
   set ::clock_tree_built 1
-  uplevel #0 [list source $::env(PROJECT_ROOT)/constraints/dpd_func.sdc]
+  uplevel #0 [list source $::env(PROJECT_ROOT)/constraints/$sdc]
   set_propagated_clock [all_clocks]
   set_operating_conditions -analysis_type on_chip_variation
   log_cmd read_spef $spef
@@ -47,6 +47,123 @@ proc endpoints_under {side limit} {
     }
   }
   return $found
+}
+
+# Setup slack in ps at SS of the given endpoints, from sign-off's timing
+# table of the source database
+proc setup_room {endpoints} {
+  set room {}
+  set table [open $::env(ECO_SIGNOFF_DIR)/timing/func/SS/sta.tsv]
+  while {[gets $table line] >= 0} {
+    lassign [split $line \t] kind side check port slack pin
+    if {$kind eq "slack" && $check eq "setup" && [dict exists $endpoints $pin]} {
+      dict set room $pin [expr {$slack * 1000.0}]
+    }
+  }
+  close $table
+  return $room
+}
+
+# A delay buffer goes in beside each short endpoint's pin, one at a time,
+# until the endpoint has the margin. repair_timing -hold is not used: with
+# one corner loaded it would weigh setup at that corner only. A BUFx2 in
+# front of a feedback port register took 29 ps at SS on release_1, so an
+# endpoint gets one buffer for every 29 ps of setup at SS above
+# ECO_SETUP_KEEP, and three at most. An endpoint without a functional setup
+# check at SS (a scan input in shift mode) may take three.
+proc hold_buffers {short room margin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffers 0
+  dict for {pin slack} $short {
+    if {[dict exists $room $pin]} {
+      set setup [format %.1f [dict get $room $pin]]
+      set allowed [expr {min(3, int(([dict get $room $pin] - $::env(ECO_SETUP_KEEP)) / 29.0))}]
+    } else {
+      set setup none
+      set allowed 3
+    }
+    if {$allowed < 1} {
+      puts [format "eco: %s keeps %.1f ps of hold: setup at SS has no room" $pin $slack]
+      continue
+    }
+    set load [get_pins $pin]
+    set iterm [[sta::sta_to_db_inst [$load instance]] findITerm [lindex [split $pin /] end]]
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set count 0
+    set now $slack
+    while {$now < $margin && $count < $allowed} {
+      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $load -location $location \
+        -buffer_name eco_hold -net_name eco_hold_net
+      incr count
+      incr buffers
+      set now [endpoint_slack $pin min]
+    }
+    puts [format "eco: %s: hold %.1f ps, %.1f ps after %d buffers (setup at SS %s ps before)" \
+      $pin $slack $now $count $setup]
+  }
+  return $buffers
+}
+
+# SLOW NETS
+# Design repair sees no slew miss in these sessions: it takes its own wire
+# estimate, not the loaded parasitics (EST-0027), and that estimate fell
+# short of sign-off's extraction on route_p's long enable nets. Each net
+# whose loads come within the margin of the limit therefore gets its loads
+# split in two halves along the longer side of their spread, each half
+# behind a new buffer of the driver's kind placed at the half's centre.
+proc split_slow_nets {limit buffer} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      set net [get_nets -of_objects [get_pins $pin]]
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  set split 0
+  foreach name [dict keys $nets] {
+    set net [get_nets $name]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] < 4 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+      puts "eco: $name left as it is ([llength $loads] loads)"
+      continue
+    }
+    set points {}
+    foreach load $loads {
+      set iterm [[sta::sta_to_db_inst [$load instance]] findITerm [lindex [split [get_full_name $load] /] end]]
+      set box [$iterm getBBox]
+      lappend points [list $load [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    set xs [lsort -real [lmap point $points {lindex $point 1}]]
+    set ys [lsort -real [lmap point $points {lindex $point 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set points [lsort -real -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set cell $buffer
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1 && [string match BUF* [get_property [$driver instance] ref_name]]} {
+      set cell [get_property [$driver instance] ref_name]
+    }
+    foreach group [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+      set x 0.0
+      set y 0.0
+      foreach point $group {
+        set x [expr {$x + [lindex $point 1]}]
+        set y [expr {$y + [lindex $point 2]}]
+      }
+      set count [llength $group]
+      insert_buffer -buffer_cell $cell -load_pins [lmap point $group {lindex $point 0}] \
+        -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name eco_split -net_name eco_split_net
+    }
+    puts "eco: $name: [llength $loads] loads split in two halves of [expr {[llength $points] - $half}] and $half"
+    incr split
+  }
+  return $split
 }
 
 proc slack_report {when} {

@@ -1,6 +1,47 @@
 source $::env(SCRIPTS_DIR)/util.tcl
-log_cmd read_db $::env(RESULTS_DIR)/6_0_eco_hold.odb
+set round $::env(ECO_ROUTE_ROUND)
+log_cmd read_db $::env(ECO_ROUTE_INPUT)
 set block [ord::get_db_block]
+
+# NETS OF THE LAST ROUND'S VIOLATIONS
+# A round after the first takes the wires off every signal net that a
+# violation of the round before names, held neighbours included, and routes
+# them globally again, so that the router can move both sides. On route_p's
+# database the first round left one end-of-line spacing conflict between a
+# new hold buffer net and a held net, which the router could not move.
+if {$round > 1} {
+  set report [open $::env(REPORTS_DIR)/6_0_eco_route_drc_[expr {$round - 1}].rpt]
+  set names {}
+  foreach line [split [read $report] \n] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach word [lrange $line 1 end] {
+        if {[string match net:* $word]} {
+          dict set names [string range $word 4 end] 1
+        }
+      }
+    }
+  }
+  close $report
+  set released {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend released $net
+    }
+  }
+  if {[llength $released] == 0} {
+    error "eco: round $round: no signal net in the violations of the round before"
+  }
+  source $::env(FASTROUTE_TCL)
+  log_cmd global_route -start_incremental
+  foreach net $released {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  log_cmd global_route -end_incremental
+  puts "eco: round $round: [llength $released] nets of the last violations released: [lmap net $released {$net getName}]"
+}
 
 # NETS TO ROUTE AND NETS HELD
 # The router's first pass visits every tile of the die, loads each routed
@@ -42,12 +83,17 @@ foreach net [$block getNets] {
       }
     }
   }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+      [$guide isJumper] [$guide isConnectedToTerm]]
+  }
   $wire detach
   $net clearGuides
   $net setSpecial
-  lappend held $net $wire
+  lappend held $net $wire $guides
 }
-puts "eco: [llength $open] nets to route, [expr {[llength $held] / 2}] nets held"
+puts "eco: round $round: [llength $open] nets to route, [expr {[llength $held] / 3}] nets held"
 
 # The pins' access points of the routed run go too. Pin access gives none to
 # the pins of held nets, and the router stopped while writing its own back
@@ -57,7 +103,7 @@ foreach inst [$block getInsts] {
     $iterm clearPrefAccessPoints
   }
 }
-set listing [open $::env(REPORTS_DIR)/6_0_eco_route_nets.txt w]
+set listing [open $::env(REPORTS_DIR)/6_0_eco_route_nets.txt [expr {$round > 1 ? "a" : "w"}]]
 puts $listing [join $open \n]
 close $listing
 
@@ -68,17 +114,30 @@ log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt \
 set violations [detailed_route_num_drvs]
 
 # RELEASE OF THE HELD NETS
-foreach {net wire} $held {
+# Their guides go back too, for the incremental global route of a later
+# round.
+foreach {net wire guides} $held {
   foreach special [$net getSWires] {
     odb::dbSWire_destroy $special
   }
   $net clearSpecial
   $wire attach $net
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested jumper term
+    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $term
+  }
 }
 
-puts "eco: $violations violations after detailed route"
+puts "eco: round $round: $violations violations after detailed route"
+file copy -force $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt $::env(REPORTS_DIR)/6_0_eco_route_drc_$round.rpt
 if {$violations > 0} {
-  error "eco: the detailed route left $violations violations"
+  log_cmd write_db $::env(RESULTS_DIR)/6_0_eco_route.odb
+  if {$round >= $::env(ECO_ROUTE_ROUNDS)} {
+    error "eco: the detailed route left $violations violations after $round rounds"
+  }
+  exit
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 if {![design_is_routed]} {

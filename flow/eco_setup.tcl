@@ -1,6 +1,6 @@
 # SETUP AT SS
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
-eco_load $::env(ECO_SOURCE_ODB) $::env(ECO_SIGNOFF_DIR)/parasitics/SS.spef
+eco_load $::env(ECO_INPUT_ODB) $::env(ECO_SIGNOFF_DIR)/parasitics/SS.spef
 
 slack_report "SS before"
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0 -format end
@@ -9,6 +9,14 @@ log_cmd remove_fillers
 set before [signatures]
 source $::env(FASTROUTE_TCL)
 log_cmd global_route -start_incremental
+
+# SLOW NETS
+# Sign-off's FF slew ran about 3% over its SS slew on route_p's long nets
+# (328.1 ps against 319.0 ps behind one placement buffer with 85 loads), so
+# the nets are split here at SS with a margin under the limit.
+set split [split_slow_nets [expr {$::env(ECO_SLEW_LIMIT) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}] \
+  BUFx4f_ASAP7_75t_R]
+puts "eco: $split nets split"
 
 # Buffer removal and cloning stay off, so that the hold buffers of the tree
 # step stay in and the patch stays small. Rebuffering stays off too: it

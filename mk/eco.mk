@@ -10,14 +10,19 @@ ECO_SETUP_MARGIN ?= 3
 ECO_HOLD_MARGIN  ?= 3
 ECO_SETUP_KEEP   ?= 0
 ECO_HOLD_BUFFER  ?= BUFx2_ASAP7_75t_R
+ECO_SLEW_LIMIT   ?= 320
+ECO_SLEW_MARGIN  ?= 5
 ECO_ROUTE_ITER   ?= 20
+ECO_ROUTE_ROUNDS ?= 3
 
 ECO_BUILD   = $(FLOW_ROOT)/build/$(ECO_NAME)
 ECO_RESULTS = $(ECO_BUILD)/results/asap7/dpd/base
 ECO_SIGNOFF = $(FLOW_ROOT)/build/$(ECO_NAME)-source
 ECO_INPUTS  = $(addprefix $(FLOW_ROOT)/,mk/eco.mk flow/eco_common.tcl flow/eco_setup.tcl flow/eco_hold.tcl \
-              flow/eco_route.tcl flow/eco_patch.py constraints/dpd_func.sdc signoff/dpd.toml)
-ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_KEEP) $(ECO_HOLD_BUFFER) $(ECO_ROUTE_ITER) $(FLOW_DONT_USE)
+              flow/eco_shift.tcl flow/eco_route.tcl flow/eco_patch.py constraints/dpd_func.sdc \
+              constraints/dpd_shift.sdc signoff/dpd.toml)
+ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_KEEP) $(ECO_HOLD_BUFFER) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) \
+               $(ECO_ROUTE_ITER) $(ECO_ROUTE_ROUNDS) $(FLOW_DONT_USE)
 
 # Each session runs under /usr/bin/time -v, whose report goes beside the log.
 eco_timed = /usr/bin/time -v -o $(FLOW_LOGS)/$(1).time
@@ -51,26 +56,44 @@ eco-run:
 	$(MAKE) --no-print-directory eco-stage FLOW_NAME=$(ECO_NAME) FLOW_CORES=$(ECO_CORES) \
 	  ECO_SOURCE=$(FLOW_RESULTS) ECO_SIGNOFF_DIR=$(ECO_SIGNOFF)
 
-# Sessions: setup at SS, hold at FF, the route of the changed nets, then the
-# stock final report (6_final.odb, .def, .v, .spef) and GDS.
+# Sessions: slow nets and setup at SS, hold at FF, shift-mode hold at
+# SS and then FF, the route of the changed nets in rounds, then the stock
+# final report (6_final.odb, .def, .v, .spef) and GDS. A route round that
+# leaves violations hands its database and its violations to the next.
 eco-stage:
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/
 	cp $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/6_1_fill.sdc
-	ECO_SOURCE_ODB=$(ECO_SOURCE)/6_final.odb ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  $(call eco_timed,6_0_eco_setup) \
+	ECO_INPUT_ODB=$(ECO_SOURCE)/6_final.odb ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) $(call eco_timed,6_0_eco_setup) \
 	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=6_0_eco_setup
-	ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) \
-	  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) $(call eco_timed,6_0_eco_hold) \
+	ECO_INPUT_ODB=$(FLOW_RESULTS)/6_0_eco_setup.odb ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
+	  $(call eco_timed,6_0_eco_hold) \
 	  $(ORFS) CORNERS=fast run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold
-	ECO_ROUTE_ITER=$(ECO_ROUTE_ITER) $(call eco_timed,6_0_eco_route) \
-	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	ECO_INPUT_ODB=$(FLOW_RESULTS)/6_0_eco_hold.odb ECO_SHIFT_CORNER=SS ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
+	  $(call eco_timed,6_0_eco_shift_SS) \
+	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift_SS
+	ECO_INPUT_ODB=$(FLOW_RESULTS)/6_0_eco_shift_SS.odb ECO_SHIFT_CORNER=FF ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
+	  $(call eco_timed,6_0_eco_shift_FF) \
+	  $(ORFS) CORNERS=fast run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift_FF
+	@input=$(FLOW_RESULTS)/6_0_eco_shift_FF.odb; round=1; \
+	while [ ! -s $(FLOW_RESULTS)/6_1_fill.odb ]; do \
+	  [ $$round -le $(ECO_ROUTE_ROUNDS) ] || { echo "eco: no clean route in $(ECO_ROUTE_ROUNDS) rounds"; exit 1; }; \
+	  echo "eco: route round $$round from $$input"; \
+	  ECO_ROUTE_INPUT=$$input ECO_ROUTE_ROUND=$$round ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_ITER=$(ECO_ROUTE_ITER) \
+	    $(call eco_timed,6_0_eco_route_$$round) \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$round || exit 1; \
+	  input=$(FLOW_RESULTS)/6_0_eco_route.odb; round=$$((round + 1)); \
+	done
 	$(call eco_timed,6_0_eco_finish) $(ORFS) do-6_report do-gds
 	python3 $(FLOW_ROOT)/flow/eco_patch.py $(ECO_SOURCE)/6_final.def $(FLOW_RESULTS)/6_final.def \
 	  $(FLOW_REPORTS)/6_0_eco_route_nets.txt $(FLOW_REPORTS)/6_0_eco_patch.txt
-	@grep -hE "^eco: |DRT-0199|Number of violations" $(addprefix $(FLOW_LOGS)/6_0_eco_,setup.log hold.log route.log)
-	@for step in setup hold route finish; do \
-	  printf "eco: %-7s %s, peak %s kB\n" $$step \
-	    "$$(sed -n 's/.*Elapsed (wall clock) time (h:mm:ss or m:ss): //p' $(FLOW_LOGS)/6_0_eco_$$step.time)" \
-	    "$$(sed -n 's/.*Maximum resident set size (kbytes): //p' $(FLOW_LOGS)/6_0_eco_$$step.time)"; \
+	@grep -hE "^eco: |DRT-0199|Number of violations" $(FLOW_LOGS)/6_0_eco_*.log
+	@for time in $(FLOW_LOGS)/6_0_eco_*.time; do \
+	  printf "eco: %-9s %s, peak %s kB\n" "$$(basename $$time .time | sed 's/^6_0_eco_//')" \
+	    "$$(sed -n 's/.*Elapsed (wall clock) time (h:mm:ss or m:ss): //p' $$time)" \
+	    "$$(sed -n 's/.*Maximum resident set size (kbytes): //p' $$time)"; \
 	done
