@@ -70,21 +70,26 @@ SIGNOFF_ODB    = $(ECO_RESULTS)/6_final.odb
 signoff:
 	$(MAKE) finish
 	$(MAKE) eco
-	$(MAKE) views FLOW_NAME=$(ECO_NAME)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/verdicts.txt
-	@for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check SIGNOFF_FLOW=$(ECO_NAME) FLOORPLAN_ODB=$(SIGNOFF_ODB) \
-	      SCAN_ODB=$(SIGNOFF_ODB) SLVT_ODB=$(SIGNOFF_ODB) CLOCK_ODB=$(SIGNOFF_ODB) \
-	      CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
-	    echo "$$check PASS" >> $(SIGNOFF_LOGS)/verdicts.txt; \
-	  else \
-	    echo "$$check FAIL (log $(SIGNOFF_LOGS)/$$check.log)" >> $(SIGNOFF_LOGS)/verdicts.txt; \
-	  fi; \
-	done
+	@rm -f $(SIGNOFF_LOGS)/verdicts.txt $(SIGNOFF_LOGS)/*.verdict
+	@$(MAKE) --no-print-directory -j 3 $(addprefix signoff-check-,views $(SIGNOFF_CHECKS))
+	@cat $(foreach check,views $(SIGNOFF_CHECKS),$(SIGNOFF_LOGS)/$(check).verdict) > $(SIGNOFF_LOGS)/verdicts.txt
 	@tail -n 3 $(SIGNOFF_LOGS)/signoff-run.log
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
 	@! grep -q FAIL $(SIGNOFF_LOGS)/verdicts.txt
+
+# The views and the checks run side by side, the sign-off command on
+# SIGNOFF_CORES threads and the rest on one or two each. A check that fails
+# leaves FAIL in its verdict and the others go on.
+signoff-check-%:
+	@if $(MAKE) --no-print-directory $* FLOW_NAME=$(if $(filter views,$*),$(ECO_NAME),$(FLOW_NAME)) \
+	    SIGNOFF_FLOW=$(ECO_NAME) FLOORPLAN_ODB=$(SIGNOFF_ODB) \
+	    SCAN_ODB=$(SIGNOFF_ODB) SLVT_ODB=$(SIGNOFF_ODB) CLOCK_ODB=$(SIGNOFF_ODB) \
+	    CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef > $(SIGNOFF_LOGS)/$*.log 2>&1; then \
+	  echo "$* PASS" > $(SIGNOFF_LOGS)/$*.verdict; \
+	else \
+	  echo "$* FAIL (log $(SIGNOFF_LOGS)/$*.log)" > $(SIGNOFF_LOGS)/$*.verdict; \
+	fi
 
 SIGNOFF_CORES ?= 10
 
