@@ -5,6 +5,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set target $::env(ECO_CLOCK_TARGET)
 
 # Late arrival in ps of the active edge at a register clock pin, as the
 # clock report measures it
@@ -67,18 +68,19 @@ proc crossing_pairs {} {
   return $pairs
 }
 
-# Arrivals of every pin in the pairs, the pairs with their difference, and
-# the summary line
-proc measure {when} {
-  global pairs arrival domain
+proc arrivals {} {
   sta::find_timing
-  set arrival {}
-  set domain {}
+  set found {}
   dict for {name pin} $::pins {
-    lassign [clock_arrival $pin] clock value
-    dict set arrival $name $value
-    dict set domain $name $clock
+    dict set found $name [clock_arrival $pin]
   }
+  return $found
+}
+
+# Pairs between clk_smp and a divided clock with their difference, worst
+# first, and the summary line
+proc crossing_rows {when} {
+  global pairs arrival domain target
   set rows {}
   foreach pair [dict keys $pairs] {
     lassign $pair launch capture
@@ -92,111 +94,120 @@ proc measure {when} {
   set over_target 0
   set over_limit 0
   foreach row $rows {
-    if {[lindex $row 0] > $::env(ECO_CLOCK_TARGET)} {
-      incr over_target
-    }
-    if {[lindex $row 0] > 40.0} {
-      incr over_limit
-    }
+    incr over_target [expr {[lindex $row 0] > $target}]
+    incr over_limit [expr {[lindex $row 0] > 40.0}]
   }
   puts [format "eco: %s: %d crossing pairs, worst %.1f ps, %d over %s ps, %d over 40 ps" $when [llength $rows] \
-    [lindex $rows 0 0] $over_target $::env(ECO_CLOCK_TARGET) $over_limit]
+    [lindex $rows 0 0] $over_target $target $over_limit]
+  foreach row [lrange $rows 0 4] {
+    lassign $row difference launch capture
+    puts [format "eco:   %.1f ps  %s %s %.1f  %s %s %.1f" $difference $launch [dict get $domain $launch] \
+      [dict get $arrival $launch] $capture [dict get $domain $capture] [dict get $arrival $capture]]
+  }
   return $rows
 }
 
 slack_report "SS before"
 set pins {}
 set pairs [crossing_pairs]
-set rows [measure "SS before"]
-foreach row [lrange $rows 0 9] {
-  lassign $row difference launch capture
-  puts [format "eco:   %.1f ps  %s %s %.1f  %s %s %.1f" $difference $launch [dict get $domain $launch] \
-    [dict get $arrival $launch] $capture [dict get $domain $capture] [dict get $arrival $capture]]
-}
+set routed [arrivals]
+set arrival [dict map {name found} $routed {lindex $found 1}]
+set domain [dict map {name found} $routed {lindex $found 0}]
+set rows [crossing_rows "SS before"]
 
-# Worst setup and hold slack in ps of the paths into and out of a register
-proc register_slacks {name} {
-  set inst [[dict get $::pins $name] instance]
-  set found {}
-  foreach side {max min} {
-    foreach way {-to -from} {
-      set path_ends [find_timing_paths $way $inst -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-      set slack ""
-      foreach path_end $path_ends {
-        set value [expr {[$path_end slack] * 1e12}]
-        if {$slack eq "" || $value < $slack} {
-          set slack $value
-        }
-      }
-      lappend found $slack
+# Worst setup slack in ps of the paths out of a register, taken with the
+# routed parasitics for the early side of every pair within 15 ps of the
+# target (a register can come up to 9 ps earlier once its leaf is lighter)
+proc setup_out {name} {
+  set slack ""
+  foreach path_end [find_timing_paths -from [[dict get $::pins $name] instance] -path_delay max \
+      -group_path_count 1 -endpoint_path_count 1] {
+    set value [expr {[$path_end slack] * 1e12}]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
     }
   }
-  return $found
+  return $slack
 }
 
-proc slack_text {values} {
-  return [join [lmap value $values {expr {$value eq "" ? "-" : [format %.1f $value]}}] " "]
-}
-
-# A new net has no parasitics in this session, so it gets the wire
-# capacitance of its pins' half perimeter on the clock layer.
-set clock_capacitance [expr {[est::wire_clk_capacitance [sta::cmd_scene]] * 1e9}]
-proc estimate_net {name} {
-  global block dbu clock_capacitance
-  set box [[$block findNet $name] getTermBBox]
-  set length [expr {double([$box dx] + [$box dy]) / $dbu}]
-  set_load [expr {$length * $clock_capacitance}] [get_nets $name]
+set setup_before {}
+foreach row $rows {
+  lassign $row difference launch capture
+  if {$difference <= $target - 15.0} {
+    break
+  }
+  set name [expr {[dict get $arrival $launch] < [dict get $arrival $capture] ? $launch : $capture}]
+  if {![dict exists $setup_before $name]} {
+    dict set setup_before $name [setup_out $name]
+  }
 }
 
 # DELAY BUFFERS
 # The earlier register of each pair over the target moves behind a delay
-# buffer that serves the early registers of its leaf net. The leaf net keeps
-# its routed parasitics and gets lighter, so its other registers come a few
-# ps earlier: each round therefore measures again and moves the registers
-# that are now over the target onto their leaf's buffer. A register still
-# early behind a buffer gets a further buffer in series.
+# buffer placed among the early registers of its leaf net. Each round
+# measures again, and moves the registers that are now over the target onto
+# their leaf's buffer, or behind a further buffer in series if they are on
+# one already. A register with less setup slack out of it than
+# ECO_CLOCK_SETUP_ROOM stays where it is, since the buffer delays its
+# launch by about 20 to 30 ps at SS.
 log_cmd remove_fillers
 set before [signatures]
 source $::env(FASTROUTE_TCL)
 log_cmd global_route -start_incremental
 
+# Changed nets have no routed parasitics in this session, and a leaf net
+# that gives up registers keeps the routed parasitics of all its old wire.
+# With those, the registers left on a leaf read 1 to 2 ps earlier, where
+# placement parasitics of the changed nets read up to 9 ps (route_p,
+# clknet_leaf_2_clk_smp_regs). Arrivals after an edit are therefore the
+# routed ones plus the change that placement parasitics of every net give.
+# The estimate is taken after the fillers are gone, and the buffers of a
+# round go in ahead of the moves onto them: insert_buffer stops with
+# EST-0104 on nets that changed since the last estimate.
+estimate_parasitics -placement
+set estimated_before [arrivals]
+
 set arrival_before $arrival
-set slacks_before {}
 set moved {}
+set kept {}
 set delayed {}
 set buffers 0
 for {set round 1} {$round <= $::env(ECO_CLOCK_ROUNDS)} {incr round} {
-  set early {}
+  set groups {}
   foreach row $rows {
     lassign $row difference launch capture
-    if {$difference <= $::env(ECO_CLOCK_TARGET)} {
+    if {$difference <= $target} {
       break
     }
-    dict set early [expr {[dict get $arrival $launch] < [dict get $arrival $capture] ? $launch : $capture}] 1
+    set name [expr {[dict get $arrival $launch] < [dict get $arrival $capture] ? $launch : $capture}]
+    if {[dict exists $kept $name] || [dict exists $groups $name]} {
+      continue
+    }
+    if {![dict exists $setup_before $name]} {
+      error "eco: $name was not early by [expr {$target - 15.0}] ps before the buffers"
+    }
+    set room [dict get $setup_before $name]
+    if {$room ne "" && $room < $::env(ECO_CLOCK_SETUP_ROOM)} {
+      puts [format "eco: %s stays: setup out of it %.1f ps" $name $room]
+      dict set kept $name 1
+      continue
+    }
+    dict set groups $name [get_full_name [get_nets -of_objects [dict get $::pins $name]]]
   }
-  if {![dict size $early]} {
+  if {![dict size $groups]} {
     break
   }
-  set groups {}
-  foreach name [dict keys $early] {
-    if {![dict exists $moved $name]} {
-      dict set slacks_before $name [register_slacks $name]
-    }
-    dict lappend groups [get_full_name [get_nets -of_objects [dict get $::pins $name]]] $name
+  set nets {}
+  dict for {name net} $groups {
+    dict lappend nets $net $name
   }
-  puts "eco: round $round: [dict size $early] early registers on [dict size $groups] nets"
+  puts "eco: round $round: [dict size $groups] early registers on [dict size $nets] nets"
 
-  dict for {net names} $groups {
+  set onto {}
+  dict for {net names} $nets {
     set loads [lmap name $names {dict get $::pins $name}]
     if {[dict exists $delayed $net] && [dict get $delayed $net] ne $net} {
-      set target [$block findNet [dict get $delayed $net]]
-      foreach load $loads {
-        set iterm [[sta::sta_to_db_inst [$load instance]] findITerm [get_property $load lib_pin_name]]
-        $iterm disconnect
-        $iterm connect $target
-      }
-      estimate_net [$target getName]
-      puts "eco: $net: [llength $names] registers onto [$target getName]"
+      dict set onto $net $names
     } else {
       set xs {}
       set ys {}
@@ -210,33 +221,44 @@ for {set round 1} {$round <= $::env(ECO_CLOCK_ROUNDS)} {incr round} {
         -buffer_name eco_clock -net_name eco_clock_net
       incr buffers
       set output [get_full_name [get_nets -of_objects [lindex $loads 0]]]
-      estimate_net $output
       dict set delayed $net $output
       dict set delayed $output $output
       puts "eco: $net: [llength $names] registers behind a buffer on $output"
     }
-    foreach name $names {
-      dict set moved $name 1
-    }
   }
-  set rows [measure "SS after round $round"]
-}
-puts "eco: $buffers clock delay buffers, [dict size $moved] registers moved"
+  dict for {net names} $onto {
+    set output [$block findNet [dict get $delayed $net]]
+    foreach name $names {
+      set load [dict get $::pins $name]
+      set iterm [[sta::sta_to_db_inst [$load instance]] findITerm [get_property $load lib_pin_name]]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts "eco: $net: [llength $names] registers onto [$output getName]"
+  }
+  foreach name [dict keys $groups] {
+    dict set moved $name 1
+  }
 
-# RESULT AT SS
-foreach row [lrange $rows 0 4] {
-  lassign $row difference launch capture
-  puts [format "eco:   %.1f ps  %s %s %.1f  %s %s %.1f" $difference $launch [dict get $domain $launch] \
-    [dict get $arrival $launch] $capture [dict get $domain $capture] [dict get $arrival $capture]]
+  estimate_parasitics -placement
+  set estimated [arrivals]
+  dict for {name found} $estimated {
+    dict set arrival $name [expr {[dict get $arrival_before $name] + [lindex $found 1] \
+      - [lindex [dict get $estimated_before $name] 1]}]
+  }
+  set rows [crossing_rows "SS after round $round"]
 }
+puts "eco: $buffers clock delay buffers, [dict size $moved] registers moved, [dict size $kept] kept for setup"
+
+# RESULT
 set listing [open $::env(REPORTS_DIR)/6_0_eco_clock_registers.txt w]
-puts $listing "# clock pin, arrival before and after (ps), worst slack into and out of it before (SS setup, SS hold), then after"
+puts $listing "# clock pin, arrival at SS before and after, worst setup slack out of it before (ps)"
 foreach name [dict keys $moved] {
-  puts $listing [format "%s %.1f %.1f %s %s" $name [dict get $arrival_before $name] [dict get $arrival $name] \
-    [slack_text [dict get $slacks_before $name]] [slack_text [register_slacks $name]]]
+  set room [dict get $setup_before $name]
+  puts $listing [format "%s %.1f %.1f %s" $name [dict get $arrival_before $name] [dict get $arrival $name] \
+    [expr {$room eq "" ? "-" : [format %.1f $room]}]]
 }
 close $listing
-slack_report "SS after the clock buffers"
 
 eco_release $before clock
 log_cmd write_db $::env(RESULTS_DIR)/6_0_eco_clock.odb
