@@ -21,3 +21,4 @@ release_1,routed and GDS; whole sign-off; own checks,97754,12943,-27.1,-63.8,-14
 place_p,detailed placement,87320,11951,-56.3,-1480.4,-11.6,,,"ideal clocks; commit 336f319 (RTL 2d11bcc; fixed outline 196.569 x 164.468 um; grid 9dfebfa; scan ports on their chains' clocks); clk_smp -56.3 (branch B cross-term multiplier, u_cross.real_low_carry to real_low) clk_half -35.4 (basis t2 to y2_im) clk_qtr +339.4 pclk +4124.2; power straps take 46.4% of M7 and 8.8% of M5 track length"
 route_p,routed and GDS; whole sign-off; own checks,90620,12310,-1.5,-2.2,-10.4,0,0,"placement place_p, tree step and route scripts of commit 2e03846; tree step 53 min on 10 threads, 2,511 hold cells (release_1 7,285), setup 0.0 ps on placement parasitics; global route -40.2 ps at SS (own session, 109 endpoints), hold +3.1 at FF, no overflow; detailed route 1 h 5 min on 12 threads, 0 violations, 32.7 GB; sign-off SIGNOFF FAIL with 24 checks passed: setup -1.5 ps (func SS), hold -2.5 ps func FF, -10.4 ps shift SS, slew 328.1 ps at FF (16 pins), ir 2.54%/2.50% and clock slew pass (stale pending rows fail); clock report insertion 330.5/355.5/352.0 ps at SS, crossing 49.6 ps at SS, skew 52.8 ps; SLVT 9.5%; scan shift 16 chains pass; power 65.6 mW"
 eco_p,ECO stage on route_p (failed),,,+3.4,,+3.0,,4,"make eco FLOW_NAME=flow-p: setup session +3.4 ps at SS, hold session +3.0 ps at FF (29 BUFx2), both session figures; route of the changed nets 15 min 33 s, 8.6 GB peak, 4 violations on M2 left, so the stage stopped and no database was written"
+eco_clock,ECO clock session on route_p (global route of the changed nets only),,,-1.5,,-5.1,,,"flow/eco_clock.tcl on a copy of route_p's 6_final.odb with sign-off's SS SPEF: 16 BUFx3_ASAP7_75t_SL delay buffers ahead of 183 early clk_smp registers in three rounds; clock report with sign-off SPEF and placement parasitics for the 32 changed nets: crossing 36.6/36.9/37.1 ps at SS/TT/FF (route_p 49.6/46.1/44.1), skew clk_smp 51.0 ps at SS; setup -1.5 ps at SS unchanged; hold -2.4 ps at SS (3), -5.1 ps at FF (19); no detailed route, no sign-off"
