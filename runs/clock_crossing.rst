@@ -134,7 +134,13 @@ What was not run or checked
 * The changed nets are not routed in detail, so every figure after the fix
   rests on placement parasitics for those 32 nets. The margin to the
   limit after the fix is about 3 ps.
-* The setup, hold and route sessions of the ECO stage did not run on this
-  database, and sign-off did not judge it.
+* The setup session (``flow/eco_setup.tcl``) ran once on this database to
+  see that it follows: it read sign-off's SS SPEF with 732 warnings
+  (STA-1651) for the moved clock pins, which the old leaf nets' sections
+  still name, made the same 7 threshold swaps as on route_p and ended at
+  +3.4 ps. The hold and route sessions did not run, and sign-off did not
+  judge the result.
+* The hold session reads its setup room from sign-off's SS table of the
+  source database, which does not know of the moved registers (above).
 * Shift-mode timing of the moved registers was not measured. The clock
   report passed in shift mode.
