@@ -1,6 +1,6 @@
 # CROSSING LATENCIES AT SS
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
-eco_load $::env(ECO_SOURCE_ODB) $::env(ECO_SIGNOFF_DIR)/parasitics/SS.spef
+eco_load $::env(ECO_INPUT_ODB) $::env(ECO_SIGNOFF_DIR)/parasitics/SS.spef
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]

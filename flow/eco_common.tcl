@@ -49,10 +49,30 @@ proc endpoints_under {side limit} {
   return $found
 }
 
-# Setup slack in ps at SS of the given endpoints, from sign-off's timing
-# table of the source database
+# Setup slack in ps at SS of the given endpoints. The setup session writes
+# the endpoints under 100 ps of its own result, which covers the clock
+# session's moves, so a later session reads that table and gives 100 ps to
+# an endpoint that it does not list. Without it, sign-off's table of the
+# source database serves.
 proc setup_room {endpoints} {
   set room {}
+  set session $::env(RESULTS_DIR)/6_0_eco_setup_slack.txt
+  if {[file exists $session]} {
+    set table [open $session]
+    while {[gets $table line] >= 0} {
+      lassign $line pin slack
+      if {[dict exists $endpoints $pin]} {
+        dict set room $pin $slack
+      }
+    }
+    close $table
+    foreach pin [dict keys $endpoints] {
+      if {![dict exists $room $pin]} {
+        dict set room $pin 100.0
+      }
+    }
+    return $room
+  }
   set table [open $::env(ECO_SIGNOFF_DIR)/timing/func/SS/sta.tsv]
   while {[gets $table line] >= 0} {
     lassign [split $line \t] kind side check port slack pin

@@ -30,5 +30,11 @@ log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 
   -skip_buffer_removal -skip_gate_cloning -skip_buffering -skip_pin_swap -verbose
 slack_report "SS after the repair"
 
+set table [open $::env(RESULTS_DIR)/6_0_eco_setup_slack.txt w]
+dict for {pin slack} [endpoints_under max 100] {
+  puts $table [list $pin $slack]
+}
+close $table
+
 eco_release $before setup
 log_cmd write_db $::env(RESULTS_DIR)/6_0_eco_setup.odb

@@ -10,6 +10,10 @@ ECO_SETUP_MARGIN ?= 3
 ECO_HOLD_MARGIN  ?= 3
 ECO_SETUP_KEEP   ?= 0
 ECO_HOLD_BUFFER  ?= BUFx2_ASAP7_75t_R
+ECO_CLOCK_TARGET     ?= 34
+ECO_CLOCK_BUFFER     ?= BUFx3_ASAP7_75t_SL
+ECO_CLOCK_ROUNDS     ?= 3
+ECO_CLOCK_SETUP_ROOM ?= 40
 ECO_SLEW_LIMIT   ?= 320
 ECO_SLEW_MARGIN  ?= 5
 ECO_ROUTE_ITER   ?= 20
@@ -18,11 +22,12 @@ ECO_ROUTE_ROUNDS ?= 3
 ECO_BUILD   = $(FLOW_ROOT)/build/$(ECO_NAME)
 ECO_RESULTS = $(ECO_BUILD)/results/asap7/dpd/base
 ECO_SIGNOFF = $(FLOW_ROOT)/build/$(ECO_NAME)-source
-ECO_INPUTS  = $(addprefix $(FLOW_ROOT)/,mk/eco.mk flow/eco_common.tcl flow/eco_setup.tcl flow/eco_hold.tcl \
+ECO_INPUTS  = $(addprefix $(FLOW_ROOT)/,mk/eco.mk flow/eco_common.tcl flow/eco_clock.tcl flow/eco_setup.tcl flow/eco_hold.tcl \
               flow/eco_shift.tcl flow/eco_route.tcl flow/eco_patch.py constraints/dpd_func.sdc \
               constraints/dpd_shift.sdc signoff/dpd.toml)
 ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_KEEP) $(ECO_HOLD_BUFFER) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) \
-               $(ECO_ROUTE_ITER) $(ECO_ROUTE_ROUNDS) $(FLOW_DONT_USE)
+               $(ECO_ROUTE_ITER) $(ECO_ROUTE_ROUNDS) $(ECO_CLOCK_TARGET) $(ECO_CLOCK_BUFFER) $(ECO_CLOCK_ROUNDS) \
+               $(ECO_CLOCK_SETUP_ROOM) $(FLOW_DONT_USE)
 
 # Each session runs under /usr/bin/time -v, whose report goes beside the log.
 eco_timed = /usr/bin/time -v -o $(FLOW_LOGS)/$(1).time
@@ -56,7 +61,7 @@ eco-run:
 	$(MAKE) --no-print-directory eco-stage FLOW_NAME=$(ECO_NAME) FLOW_CORES=$(ECO_CORES) \
 	  ECO_SOURCE=$(FLOW_RESULTS) ECO_SIGNOFF_DIR=$(ECO_SIGNOFF)
 
-# Sessions: slow nets and setup at SS, hold at FF, shift-mode hold at
+# Sessions: crossing latencies at SS, slow nets and setup at SS, hold at FF, shift-mode hold at
 # SS and then FF, the route of the changed nets in rounds, then the stock
 # final report (6_final.odb, .def, .v, .spef) and GDS. A route round that
 # leaves violations hands its database and its violations to the next.
@@ -64,7 +69,11 @@ eco-stage:
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/
 	cp $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/6_1_fill.sdc
-	ECO_INPUT_ODB=$(ECO_SOURCE)/6_final.odb ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_INPUT_ODB=$(ECO_SOURCE)/6_final.odb ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) ECO_CLOCK_TARGET=$(ECO_CLOCK_TARGET) \
+	  ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) ECO_CLOCK_ROUNDS=$(ECO_CLOCK_ROUNDS) ECO_CLOCK_SETUP_ROOM=$(ECO_CLOCK_SETUP_ROOM) \
+	  $(call eco_timed,6_0_eco_clock) \
+	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_clock
+	ECO_INPUT_ODB=$(FLOW_RESULTS)/6_0_eco_clock.odb ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) $(call eco_timed,6_0_eco_setup) \
 	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=6_0_eco_setup
 	ECO_INPUT_ODB=$(FLOW_RESULTS)/6_0_eco_setup.odb ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
