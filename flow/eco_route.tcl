@@ -55,54 +55,7 @@ if {$round > 1} {
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
-
-# NEIGHBOURS
-# The router held a new wire to no corner spacing rule against the held
-# shapes: on route_p, sign-off found one M2 corner spacing miss between a
-# rerouted net and a held one after a clean route. A net with a wire shape
-# within half a micron of an open net's guides therefore stays the router's
-# own, with its wires and guides, and goes on the list of routed nets.
-set dbu [$block getDbUnitsPerMicron]
-set bin [expr {4 * $dbu}]
-set reach [expr {$dbu / 2}]
-set near {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} {
-    continue
-  }
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-      for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
-        dict lappend near $x,$y [list $x0 $y0 $x1 $y1]
-      }
-    }
-  }
-}
-
-proc near_open {near bin x0 y0 x1 y1} {
-  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
-      if {![dict exists $near $x,$y]} {
-        continue
-      }
-      foreach area [dict get $near $x,$y] {
-        lassign $area ax0 ay0 ax1 ay1
-        if {$x0 <= $ax1 && $x1 >= $ax0 && $y0 <= $ay1 && $y1 >= $ay0} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
 set open {}
-set neighbours {}
 set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
@@ -113,8 +66,7 @@ foreach net [$block getNets] {
     lappend open [$net getName]
     continue
   }
-  set shapes {}
-  set neighbour 0
+  set special [odb::dbSWire_create $net ROUTED]
   $path_iterator begin $wire
   while {[$path_iterator getNextPath $path]} {
     while {[$path_iterator getNextShape $path_shape]} {
@@ -125,27 +77,10 @@ foreach net [$block getNets] {
           set via [$shape getVia]
         }
         lassign [$shape getViaXY] x y
-        lappend shapes [list via $via $x $y]
+        odb::dbSBox_create $special $via $x $y COREWIRE
       } else {
-        lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
       }
-      if {!$neighbour && [near_open $near $bin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        set neighbour 1
-      }
-    }
-  }
-  if {$neighbour} {
-    lappend neighbours [$net getName]
-    continue
-  }
-  set special [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape kind via x y
-      odb::dbSBox_create $special $via $x $y COREWIRE
-    } else {
-      lassign $shape kind layer x0 y0 x1 y1
-      odb::dbSBox_create $special $layer $x0 $y0 $x1 $y1 COREWIRE
     }
   }
   set guides {}
@@ -158,7 +93,7 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held $net $wire $guides
 }
-puts "eco: round $round: [llength $open] nets to route, [llength $neighbours] neighbours left to the router, [expr {[llength $held] / 3}] nets held"
+puts "eco: round $round: [llength $open] nets to route, [expr {[llength $held] / 3}] nets held"
 
 # The pins' access points of the routed run go too. Pin access gives none to
 # the pins of held nets, and the router stopped while writing its own back
@@ -169,7 +104,7 @@ foreach inst [$block getInsts] {
   }
 }
 set listing [open $::env(REPORTS_DIR)/6_0_eco_route_nets.txt [expr {$round > 1 ? "a" : "w"}]]
-puts $listing [join [concat $open $neighbours] \n]
+puts $listing [join $open \n]
 close $listing
 
 # DETAILED ROUTE
