@@ -5,7 +5,8 @@ ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(wildcard $(ROOT)/mk/*.mk)
 
-.PHONY: test ci ci-tests ci-layout cases cases-check model-test signoff-quick mutants signoff signoff-run
+.PHONY: test ci ci-tests ci-layout cases cases-check model-test signoff-quick mutants signoff signoff-run \
+        signoff-checks handoff
 
 # CASE SCRIPTS
 cases:
@@ -70,10 +71,14 @@ SIGNOFF_ODB    = $(ECO_RESULTS)/6_final.odb
 signoff:
 	$(MAKE) finish
 	$(MAKE) eco
+	$(MAKE) signoff-checks
+
+# The checks alone, on the ECO output of a flow folder
+signoff-checks:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/verdicts.txt $(SIGNOFF_LOGS)/*.verdict
-	@$(MAKE) --no-print-directory -j 3 $(addprefix signoff-check-,views $(SIGNOFF_CHECKS))
-	@cat $(foreach check,views $(SIGNOFF_CHECKS),$(SIGNOFF_LOGS)/$(check).verdict) > $(SIGNOFF_LOGS)/verdicts.txt
+	@$(MAKE) --no-print-directory -j 3 $(addprefix signoff-check-,handoff $(SIGNOFF_CHECKS))
+	@cat $(foreach check,handoff $(SIGNOFF_CHECKS),$(SIGNOFF_LOGS)/$(check).verdict) > $(SIGNOFF_LOGS)/verdicts.txt
 	@tail -n 3 $(SIGNOFF_LOGS)/signoff-run.log
 	@cat $(SIGNOFF_LOGS)/verdicts.txt
 	@! grep -q FAIL $(SIGNOFF_LOGS)/verdicts.txt
@@ -82,7 +87,7 @@ signoff:
 # SIGNOFF_CORES threads and the rest on one or two each. A check that fails
 # leaves FAIL in its verdict and the others go on.
 signoff-check-%:
-	@if $(MAKE) --no-print-directory $* FLOW_NAME=$(if $(filter views,$*),$(ECO_NAME),$(FLOW_NAME)) \
+	@if $(MAKE) --no-print-directory $* FLOW_NAME=$(if $(filter handoff,$*),$(ECO_NAME),$(FLOW_NAME)) \
 	    SIGNOFF_FLOW=$(ECO_NAME) FLOORPLAN_ODB=$(SIGNOFF_ODB) \
 	    SCAN_ODB=$(SIGNOFF_ODB) SLVT_ODB=$(SIGNOFF_ODB) CLOCK_ODB=$(SIGNOFF_ODB) \
 	    CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef > $(SIGNOFF_LOGS)/$*.log 2>&1; then \
@@ -92,6 +97,12 @@ signoff-check-%:
 	fi
 
 SIGNOFF_CORES ?= 10
+
+# The hand-off views of the ECO database, each read by its consumer tool,
+# and the models compared with flat timing
+handoff:
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views-boundary
 
 # Only SIGNOFF PASS passes here. OPEN, with every miss on the pending list,
 # still leaves the design unsigned. The run writes its figures to
