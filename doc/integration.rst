@@ -2,19 +2,24 @@ Predistorter integration notes
 ==============================
 
 The predistorter is one flat hard block, ``dpd``, with eight SRAM macros
-and 97,754 standard cells in run ``release_1``. It takes the transmit samples on its west edge,
-drives the DAC and takes the feedback samples on its east edge, and has the
-APB and test ports on its south edge. The sample clock ``clk_smp`` enters on
-the east edge and the APB clock ``pclk`` on the south edge. The divided
-clocks, their bypass muxes and the reset synchronizers are inside the block.
-Signals stay on M2 to M7, and the supply pins are the block's M9 straps.
+and 90,620 standard cells in run ``route_p``. It takes the transmit samples
+on its west edge, drives the DAC and takes the feedback samples on its east
+edge, and has the APB and test ports on its south edge. The sample clock
+``clk_smp`` enters on the east edge and the APB clock ``pclk`` on the south
+edge. The divided clocks, their bypass muxes and the reset synchronizers
+are inside the block. Signals stay on M2 to M7, and the supply pins are the
+block's M9 straps.
 
 These notes give what the top level needs to place, feed and time the block.
 The function and the derivations are in the *Predistorter specification* and
 the ports and registers in the *Predistorter interface*. Unless the text
-names another run, a figure comes from run ``release_1``, the first
-``make signoff`` from a clean checkout (commit 4c6404e). The block is not signed off, and the
-timing and power figures will change with the next routed run.
+names another run, a figure comes from run ``route_p``, the latest routed
+run (RTL of commit 2d11bcc, flow scripts of commit 2e03846). It was built
+stage by stage, not by ``make signoff`` from a clean checkout, which was
+last run as ``release_1`` (commit 4c6404e). The block is not signed off,
+and the timing figures will change with the next routed run. The hand-off
+views were built and read on ``release_1``'s database only (section *Open
+items*).
 
 Outline
 -------
@@ -25,8 +30,8 @@ leaves a margin of about 2 um on every side. Both are fixed in the flow
 settings, so an RTL change does not move the outline. The rows are the
 kit's 0.270 um rows on a 0.054 um site. How the outline follows from the
 1.2:1 aspect and 54% starting utilization is in the *Predistorter
-specification*, section *Floorplan*. In the final layout of ``release_1``
-the cells covered 12,943 um², and cells, taps and macros filled 57.2% of the
+specification*, section *Floorplan*. In the final layout of ``route_p``
+the cells covered 12,310 um², and cells, taps and macros filled 55.2% of the
 core.
 
 Pins
@@ -36,7 +41,8 @@ Every signal pin sits on the die edge, on the M4 and M5 track grid (offset
 0.012 um, pitch 0.048 um). West and east pins are 0.096 by 0.024 um on M4,
 south pins 0.024 by 0.096 um on M5. The north edge has no pins. The team's
 pin order file gives the side and place of every bit. The table gives the
-groups and the stretch of edge that each took in ``release_1``.
+groups and the stretch of edge that each took in ``route_p``, the same as
+in ``release_1``.
 
 ===== ===== ============================================= ==== =====================
 edge  layer group                                         pins span (um)
@@ -73,44 +79,49 @@ top level delivers only the two port clocks. Both are timed with a
 Every port budget counts from the mean clock arrival at the block's port
 registers, and the top level matches the neighbours' trees to that arrival
 (*Predistorter specification*, section *Port budgets*). The sign-off
-command's clocks check of ``release_1`` measured it with extracted
+command's clocks check of ``route_p`` measured it with extracted
 parasitics:
 
 ============ ====== ============== ======== ======== ========
 clock        mode   port registers SS (ps)  TT (ps)  FF (ps)
 ============ ====== ============== ======== ======== ========
-``clk_smp``  func   162            447.4    338.7    277.1
-``pclk``     func   78             383.6    303.3    257.3
-``clk_half`` func   10             461.8    344.0    277.8
-``clk_qtr``  func   10             439.5    333.3    274.1
-``clk_smp``  shift  260            456.3    348.2    286.9
+``clk_smp``  func   162            283.3    219.8    186.3
+``pclk``     func   78             390.6    308.7    261.9
+``clk_half`` func   10             297.8    230.0    193.4
+``clk_qtr``  func   10             298.6    235.7    202.0
+``clk_smp``  shift  260            284.5    221.3    187.9
 ============ ====== ============== ======== ======== ========
 
-The ``clk_smp`` port registers lie within 30.0 ps of their mean at SS, 28.9
-ps at TT and 29.0 ps at FF. The ``clk_half`` and ``clk_qtr`` port registers
+The ``clk_smp`` port registers lie within 22.4 ps of their mean at SS, 21.5
+ps at TT and 21.5 ps at FF. The ``clk_half`` and ``clk_qtr`` port registers
 are the first and last flops of scan chains, whose ports are used in shift
-mode only.
+mode only. At SS the ``clk_smp`` mean is 164.1 ps earlier than in
+``release_1`` (447.4 ps), so neighbour trees matched to ``release_1`` must
+be matched again.
 
-The clock report of ``release_1`` gives the whole trees, from the
-``clk_smp`` pin to the earliest and the latest register or macro clock pin,
-with the parasitics of the flow's final report. Insertion counts from the
-``clk_smp`` pin, so a divided clock's includes its divider.
+The clock report of ``route_p`` gives the whole trees, from the
+``clk_smp`` pin to the earliest and the latest register or macro clock pin.
+It takes the late arrival, with the 5% derate, on the parasitics of the
+flow's final report, and comes out above the sign-off command's figures
+(one APB port register is at 409.7 ps in the report and at 384.9 ps in
+sign-off, at SS). Insertion counts from the ``clk_smp`` pin, so a divided clock's
+includes its divider.
 
 ============ ====== ================ ================ ================
 clock        limit  SS (ps)          TT (ps)          FF (ps)
 ============ ====== ================ ================ ================
-``clk_smp``  350    463.6 to 516.6   348.6 to 396.1   283.0 to 328.5
-``clk_half`` 420    481.4 to 547.7   355.3 to 413.3   284.2 to 338.1
-``clk_qtr``  420    454.7 to 491.2   345.1 to 377.6   283.5 to 314.5
-``pclk``     none   403.6 to 412.6   319.0 to 327.7   270.3 to 279.3
+``clk_smp``  350    284.3 to 330.5   217.2 to 260.9   181.2 to 224.2
+``clk_half`` 420    303.8 to 355.5   231.3 to 279.2   192.3 to 238.2
+``clk_qtr``  420    299.2 to 352.0   234.1 to 280.0   199.2 to 241.8
+``pclk``     none   409.7 to 420.0   323.2 to 331.7   273.5 to 281.9
 ============ ====== ================ ================ ================
 
 In shift mode the same trees carry ``clk_smp``. Their latest pins at SS are
-at 516.6, 569.9, 491.7 and 463.6 ps, in the order of the table. The insertion at SS misses the
-specification's limits. The tree step of commit a62fa7a gave 363.5, 360.3
-and 383.7 ps at the tree step of run ``clk-2`` and has not yet been routed,
-so every figure in this section will change with the next routed run. The
-neighbour trees must be matched to the run that is handed over.
+at 330.5, 359.5, 319.9 and 312.2 ps, in the order of the table. The
+insertion at SS meets the specification's limits, and the skew within each
+clock is at most 52.8 ps (``clk_qtr`` at SS) against 80 ps. ``release_1``
+missed the limits with 516.6, 547.7 and 491.2 ps. The neighbour trees must
+be matched to the run that is handed over.
 
 Port budgets
 ------------
@@ -143,9 +154,10 @@ Shift mode (``test_mode`` held at 1, ``clk_smp`` at 10 ns): every data input,
 ``scan_in`` and ``scan_en`` included, has 3 ns and 0, every output 3 ns and
 0, and both reset wires are bounded to 10 ns inside the block.
 
-Note that ``release_1`` held the scan ports of chains 0 to 14 to
-``clk_smp`` in functional mode. The constraints now hold each chain's ports
-to its own clock (table under *Scan*).
+In functional mode each chain's scan ports are held to the chain's own
+clock (table under *Scan*). ``route_p`` is the first routed run with these
+constraints. ``release_1`` held the scan ports of chains 0 to 14 to
+``clk_smp``.
 
 Resets
 ------
@@ -173,7 +185,8 @@ Power
 The supply pins are the block's M9 straps: nine VDD and nine VSS, 1.6 um
 wide, over the full core height (y = 2.160 to 162.270 um). The VSS straps
 are centred at x = 4.052 + 21.6 k um and the VDD straps at
-x = 6.152 + 21.6 k um, for k = 0 to 8.
+x = 6.152 + 21.6 k um, for k = 0 to 8. The final DEF of ``route_p`` has
+exactly these straps.
 
 The chip grid's bumps stand about 50 um apart for each rail, and each must
 land on the nearest M9 strap of its rail. The sign-off drop analysis feeds
@@ -187,30 +200,39 @@ VDD    27.752, 70.952, 114.152, 157.352            30, 80 and 130
 VSS    4.052, 47.252, 90.452, 133.652, 176.852     30, 80 and 130
 ====== =========================================== ==================
 
-A chip grid that lands elsewhere on the straps changes the drop, which must
-then be analysed again.
+The M8 straps below follow the rows. Each row of feed points runs in the
+1 um gap between a VSS strap and a VDD strap (centred at y = 28.5 and
+31.5 um for the row at 30 um, and 50 and 100 um higher for the others), so
+every point overlaps an M8 strap of its own rail by 0.3 um. A chip grid
+that lands elsewhere on the straps changes the drop, which must then be
+analysed again.
 
-* Power on the bench workload at SS is 69.3 mW (estimate), about 110 mA per
+* Power on the bench workload at SS is 65.6 mW (estimate), about 104 mA per
   rail at 0.63 V. Of it, 46.1 mW is in the macros.
 * The static drop limit is 3% of the supply per rail at SS, measured from
   the feed points. The chip grid's own drop to the bumps adds to it and is
   the top level's share.
-* ``release_1`` has 10.18% on VDD and 7.90% on VSS at ``u_tbl_cross_a``,
-  with the grid of commit f4f8171. The grid of commit 9dfebfa gave 2.57% and
-  2.52% on a trial copy of ``route_j``'s layout (run ``trial-m3``) and has
-  not yet been through a flow run. Its M9 straps are those above.
+* ``route_p`` has 2.54% (16.0 mV) on VDD and 2.50% (15.7 mV) on VSS, both
+  worst at ``u_tbl_cross_a``, with the grid of commit 9dfebfa.
+  ``release_1`` had 10.18% and 7.90% with the grid of commit f4f8171.
 
 Routing layers and keep-outs
 ----------------------------
 
-* Signals route on M2 to M7. In ``release_1`` they took 494 mm of wire:
-  131.0 mm on M2, 207.9 on M3, 89.8 on M4, 36.3 on M5, 28.5 on M6 and 0.7 on
+* Signals route on M2 to M7. In ``route_p`` they took 469 mm of wire:
+  126.8 mm on M2, 204.0 on M3, 80.5 on M4, 35.4 on M5, 21.7 on M6 and 0.8 on
   M7, and none above M7.
+* The global route asks for M4 to M7 on clock nets, but the range held the
+  upper tree only. In the final DEF of ``route_p`` the 69 clock nets above
+  the leaves (5.0 mm) lie 98% on M4 to M7, and the 317 leaf nets to
+  register and macro clock pins (12.1 mm) lie 94% on M2 and M3.
 * The grid has rails on M1 and M2 and straps on M5, M6, M7, M8 and M9, each
-  layer joined to the next. With the grid of commit 9dfebfa, M8 carries
-  eight 2 um straps in every 25 um (``release_1`` had 1.6 um straps every
-  21.6 um). No layer up to M8 is therefore free over the block, and the top
-  level does not route over it. M9 holds only the supply straps.
+  layer joined to the next. M8 carries 32 VDD and 19 VSS straps, 2 um wide
+  and 1 um apart, eight in every 25 um, and M7 a VDD and VSS pair every
+  2.7 um. The grid takes 46.4% of the M7 tracks and 8.8% of the M5 tracks
+  over the core (floorplan of ``place_p``, which ``route_p`` kept). No layer
+  up to M8 is therefore free over the block, and the top level does not
+  route over it. M9 holds only the supply straps.
 * Each macro has a 2 um halo of hard placement blockage, and every macro
   pin edge has a channel of at least 15 um. Both are inside the core.
 * The block needs no keep-out outside its die.
@@ -231,14 +253,15 @@ instance                macro                  size (um)      lower left (um)   
 ``u_cov_b``             ``fakeram7_128x64``    16.72 x 21.60  (67.770, 2.160)     R0     clk_qtr
 ======================= ====================== ============== =================== ====== ==========================
 
-In the layout each instance is ``u_macro`` inside the wrapper named above.
+The places are those of ``route_p``, the same as in ``release_1``. In the
+layout each instance is ``u_macro`` inside the wrapper named above.
 The kit gives these macros a typical Liberty view only and no layout, which
 makes several figures estimates:
 
 * Timing through a macro uses the typical view at every corner with a 10%
   derate (*Predistorter specification*, section *Timing sign-off*), so
   every slack on a path to or from a macro pin is an estimate.
-* Of the 69.3 mW, the 46.1 mW in the macros is their typical Liberty power
+* Of the 65.6 mW, the 46.1 mW in the macros is their typical Liberty power
   plus the 4 mW for each table macro and 2 mW for each other macro that the
   specification assigns. The drop figures rest on it.
 * The GDS holds the eight macros as empty cells. DRC and LVS have seen only
@@ -257,20 +280,21 @@ dividers and ``pclk`` to the ``clk_smp`` pin, so every chain shifts on
 functional mode each chain belongs to one clock:
 
 ========= ============ ================================ ==================
-chains    func clock   flops per chain (``release_1``)  inverting chains
+chains    func clock   flops per chain (``route_p``)    inverting chains
 ========= ============ ================================ ==================
-0 to 4    ``clk_half`` 558, 558, 558, 558, 557          4
+0 to 4    ``clk_half`` 568, 568, 568, 568, 565          4
 5 to 9    ``clk_qtr``  580, 579, 579, 579, 579          6, 7, 8, 9
-10 to 14  ``clk_smp``  600, 600, 600, 600, 597          14
+10 to 14  ``clk_smp``  613, 613, 613, 613, 609          10 to 14
 15        ``pclk``     83                               15
 ========= ============ ================================ ==================
 
 The lengths are those reported by scan stitching in the placement log of
-``release_1``, 8,765 flops in all. An inverting chain returns its input
-inverted at ``scan_out``. The longest chain takes 600 shift cycles, 6.0 us
-at 100 MHz. The scan shift simulation of ``release_1`` shifted a pattern
-through all 16 chains of the final netlist at 10 ns with both resets
-asserted, and every chain returned it.
+``route_p``, 8,877 flops in all. An inverting chain returns its input
+inverted at ``scan_out``. The polarity follows from the layout and changes
+between runs (chains 10 to 13 did not invert in ``release_1``). The longest
+chain takes 613 shift cycles, 6.13 us at 100 MHz. The scan shift simulation
+of ``route_p`` shifted a pattern through all 16 chains of the final netlist
+at 10 ns with both resets asserted, and every chain returned it.
 
 Only the shift is constrained. A capture cycle (``test_mode`` at 1 and
 ``scan_en`` at 0) is not a timed mode, and no test patterns have been
@@ -285,28 +309,47 @@ with its figure.
 ========================================== ================================= ======================
 item                                       figure                            run
 ========================================== ================================= ======================
-setup at SS in func                        -27.1 ps, 8 endpoints (swap       ``release_1``
-                                           counter)
-hold at FF on ``fb_b_data[0]``             -14.2 ps in func, -6.0 ps in      ``release_1``
-                                           shift
-slew behind one placement buffer           343.6 ps against 320              ``release_1``
-clock pin slew at TT                       97.3 ps against 60 on one         ``release_1``
-                                           correlator register
-static drop at SS                          10.18% VDD, 7.90% VSS against 3%  ``release_1``
-insertion delay at SS                      516.6 / 547.7 / 491.2 ps against  clock report on
-                                           350 / 420 / 420                   ``release_1``
-latency match at crossing pairs            41.8 ps at SS against 40          clock report on
-                                                                             ``release_1``
-``clk_smp`` at placement, current RTL      -54.0 ps against -42              ``place_o``
-route of the ECO stage                     not completed                     ``eco_j``
-cell count                                 97,754 against the plan's 50,000  ``release_1``
+setup at SS in func                        -1.5 ps, 4 endpoints (a           ``route_p``
+                                           multiplier's carry in branch B)
+hold at FF in func                         -2.5 ps on ``fb_b_data[0]``,      ``route_p``
+                                           6 endpoints
+hold in shift                              -10.4 ps at SS, -2.7 ps at TT     ``route_p``
+                                           (``scan_in[2]``), -1.8 ps at FF
+                                           (``fb_b_data[0]``)
+slew at FF behind one placement buffer     328.1 ps against 320 on 16 pins   ``route_p``
+latency match at crossing pairs            49.6 ps at SS against 40 (46.1 at clock report on
+                                           TT, 44.1 at FF)                   ``route_p``
+``clk_smp`` at placement, current RTL      -56.3 ps against -42              ``place_p``
+route of the ECO stage                     4 router violations on M2         ``eco_p``
+SS Liberty model against flat timing       ports 6 to 94 ps too hopeful      views of ``release_1``
+``pready`` while ``presetn`` is asserted   stays high until the next         RTL of commit 2d11bcc
+                                           ``pclk`` edge
+cell count                                 90,620 against the plan's 50,000  ``route_p``
 ========================================== ================================= ======================
+
+Two of these reach the ports. Until they are repaired, ``fb_b_data[0]``
+must be held 2.5 ps past the mean clock arrival at FF in functional mode,
+and ``scan_in[2]`` 10.4 ps at SS in shift mode. The other five functional
+hold misses are inside the capture unit (down to -1.0 ps). The interface
+description tells the APB master to ignore ``pready`` in reset
+(*Predistorter interface*, section *Resets and transfers*).
 
 For the hand-over itself:
 
 * ``make finish`` writes the GDS, the netlist, the SPEF and the DEF, and the
-  constraints of both modes are in ``constraints/``. No make target builds
-  a LEF abstract or a Liberty view of the block yet.
-* The DRC figure covers one fifth of the die, in the rules that the
-  sign-off command judges (README, section *Targets and results*).
+  constraints of both modes are in ``constraints/``. ``make views`` builds
+  the hand-off set (GDS, LEF abstract, Liberty at SS, TT and FF, netlist,
+  SPEF, stand-alone SDC for both modes and the pin order), and
+  ``make views-check`` reads each view with its consumer tool.
+* The views have been built and read on ``release_1``'s database only, not
+  on ``route_p``'s (record *Hand-off views of run release_1*). The port
+  delays of the stand-alone SDC hold the insertion of the database that
+  they were built from, so the views of ``release_1`` do not fit
+  ``route_p``.
+* The SS Liberty model times the ports more hopefully than the flat netlist.
+  Until it is corrected, the top level judges port hold and input setup by
+  flat timing with the netlist, SPEF and SDC views.
+* The DRC figure covers 68 of 340 windows, one fifth of the die, in the
+  rules that the sign-off command judges (README, section *Targets and
+  results*).
 * The macros have no layout (section *Macros*).

@@ -88,6 +88,11 @@ capacitance miss. Usage by layer::
     M2   37.59%   M3   35.32%   M4   12.53%   M5    8.27%
     M6    7.31%   M7    0.43%   total 19.89%, overflow 0 / 0 / 0
 
+The clock layer range held the upper tree only. Counted in the final DEF,
+the 69 clock nets above the leaves (5.0 mm) lie 98% on M4 to M7, and the
+317 leaf nets to register and macro clock pins (12.1 mm) lie 94% on M2
+and M3.
+
 The power grid takes 46.4% of M7's track length and 8.8% of M5's over the
 core (``scripts/grid_tracks.tcl`` on ``place_p``'s floorplan; 11.7% and
 7.6% with ``release_1``'s grid). M7 carries almost no signal wiring in
