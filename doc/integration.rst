@@ -104,8 +104,8 @@ The clock report of ``route_p`` gives the whole trees, from the
 It takes the late arrival, with the 5% derate, on the parasitics of the
 flow's final report, and comes out above the sign-off command's figures
 (one APB port register is at 409.7 ps in the report and at 384.9 ps in
-sign-off, at SS). Insertion counts from the ``clk_smp`` pin, so a divided clock's
-includes its divider.
+sign-off, at SS). Insertion counts from the ``clk_smp`` pin, so a divided
+clock's includes its divider.
 
 ============ ====== ================ ================ ================
 clock        limit  SS (ps)          TT (ps)          FF (ps)
@@ -327,8 +327,8 @@ SS Liberty model against flat timing       ports 6 to 94 ps too hopeful      vie
 cell count                                 90,620 against the plan's 50,000  ``route_p``
 ========================================== ================================= ======================
 
-Two of these reach the ports. Until they are repaired, ``fb_b_data[0]``
-must be held 2.5 ps past the mean clock arrival at FF in functional mode,
+Two of the hold misses start at ports. Until they are repaired,
+``fb_b_data[0]`` must be held 2.5 ps past the mean clock arrival at FF in functional mode,
 and ``scan_in[2]`` 10.4 ps at SS in shift mode. The other five functional
 hold misses are inside the capture unit (down to -1.0 ps). The interface
 description tells the APB master to ignore ``pready`` in reset
