@@ -776,9 +776,11 @@ repeats a pattern of eight straps every 25 um.
   its halo on the pin side only. The M5 straps stay 1 um clear of both
   macro edges.
 
-On the routed layout of run ``route_j`` with this grid, the sign-off drop
-check gave 2.57% on VDD and 2.52% on VSS at ``u_tbl_cross_a`` (run record
-*Power grid for the static drop*). Of the VDD drop, about 1.6 mV is along
+On a copy of run ``route_j``'s routed layout with this grid built in
+(database ``trial-m3``), the sign-off drop check gave 2.57% on VDD and 2.52%
+on VSS at ``u_tbl_cross_a`` (run record *Power grid for the static drop*).
+The first routed run with the grid, ``route_p``, gave 2.54% and 2.50% at the
+same macro (run record *Routed run of the closure fixes*). Of the VDD drop, about 1.6 mV is along
 the macro's own M4 bars, where the analysis attaches each macro's current at
 one point.
 
