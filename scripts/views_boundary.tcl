@@ -1,19 +1,24 @@
-foreach name {VIEWS_DIR VIEWS_CELL_LIBS VIEWS_PORT_SLACK VIEWS_BOUNDARY_DIR} {
+foreach name {VIEWS_DIR VIEWS_MODEL_DIR VIEWS_CORNER VIEWS_MODE VIEWS_CELL_LIBS VIEWS_PORT_SLACK VIEWS_BOUNDARY_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "views_boundary: $name is not set"
   }
 }
 set dir $::env(VIEWS_DIR)
-foreach file [list $dir/dpd.v $dir/dpd_SS.lib $dir/dpd_func.sdc $::env(VIEWS_PORT_SLACK)] {
+set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
+set model $::env(VIEWS_MODEL_DIR)/dpd_${mode}_$corner.lib
+set early_model $::env(VIEWS_MODEL_DIR)/dpd_${mode}_${corner}_early.lib
+set constraints $dir/dpd_${mode}_$corner.sdc
+foreach file [list $dir/dpd.v $model $early_model $constraints $::env(VIEWS_PORT_SLACK)] {
   if {![file exists $file]} {
     error "views_boundary: no file $file"
   }
 }
 source [file join [file dirname [info script]] views_interfaces.tcl]
 
-# The model at SS is placed alone in a wrapper and timed at its ports under
-# the port part of the functional constraints. Each interface's worst slack
-# must match the flat netlist's within the tolerance.
+# The model of a corner and mode is placed alone in a wrapper and timed at
+# its ports under the port part of the same constraints. Each interface's
+# worst slack must match the flat netlist's within the tolerance.
 set tolerance 5.0
 
 # WRAPPER
@@ -34,7 +39,7 @@ close $channel
 if {![llength $names]} {
   error "views_boundary: no port declarations in $dir/dpd.v"
 }
-set wrapper $::env(VIEWS_BOUNDARY_DIR)/dpd_boundary.v
+set wrapper $::env(VIEWS_BOUNDARY_DIR)/dpd_boundary_${mode}_$corner.v
 set channel [open $wrapper w]
 puts $channel "module dpd_boundary ([join $names {, }]);"
 puts $channel [join $declarations \n]
@@ -45,9 +50,9 @@ close $channel
 # PORT CONSTRAINTS
 # Clocks on ports, case analysis, port delays, drives, loads and derates.
 # Clocks and exceptions on inner pins have nothing to attach to. The model
-# carries no derate of its own, so the block's derates are applied to its
-# arcs here, as the top level applies its own.
-set channel [open $dir/dpd_func.sdc r]
+# already carries the block's derates, so the derates stand here as the top
+# level's own, and the model's instance is held at 1 as the top must hold it.
+set channel [open $constraints r]
 set lines [split [read $channel] \n]
 close $channel
 set port_clocks {}
@@ -60,7 +65,9 @@ set kept {}
 set dropped 0
 foreach line $lines {
   set keep 0
-  if {[regexp {^(create_clock|set_case_analysis|set_driving_cell|set_load|set_timing_derate) } $line]} {
+  if {[regexp {^(create_clock|set_driving_cell|set_load|set_timing_derate) } $line]} {
+    set keep 1
+  } elseif {[regexp {^set_case_analysis .*\[get_ports } $line]} {
     set keep 1
   } elseif {[regexp {^set_clock_uncertainty .* (\S+)$} $line -> clock] && $clock in $port_clocks} {
     set keep 1
@@ -77,7 +84,10 @@ foreach line $lines {
     lappend kept $line
   }
 }
-set boundary_sdc $::env(VIEWS_BOUNDARY_DIR)/dpd_boundary.sdc
+lappend kept \
+  "set_timing_derate -cell_delay -early 1.0 \[get_cells u_dpd\]" \
+  "set_timing_derate -cell_delay -late 1.0 \[get_cells u_dpd\]"
+set boundary_sdc $::env(VIEWS_BOUNDARY_DIR)/dpd_boundary_${mode}_$corner.sdc
 set channel [open $boundary_sdc w]
 puts $channel [join $kept \n]
 close $channel
@@ -86,11 +96,12 @@ close $channel
 foreach lib $::env(VIEWS_CELL_LIBS) {
   read_liberty $lib
 }
-read_liberty $dir/dpd_SS.lib
+read_liberty $model
+read_liberty -min $early_model
 read_verilog $wrapper
 link_design dpd_boundary
 read_sdc $boundary_sdc
-puts "views_boundary: dpd_SS.lib in a wrapper, [llength $kept] constraint lines, $dropped port delays on inner clocks left out"
+puts "views_boundary: [file tail $model] and [file tail $early_model] in a wrapper, [llength $kept] constraint lines, $dropped port delays on inner clocks left out"
 
 set flat {}
 set channel [open $::env(VIEWS_PORT_SLACK) r]
@@ -101,17 +112,22 @@ foreach line [split [string trim [read $channel]] \n] {
 close $channel
 
 set misses 0
-puts [format "views_boundary: %-12s %-3s %18s %18s" interface dir "setup flat/model" "hold flat/model"]
-dict for {interface fields} [read_interfaces $dir/dpd_func.sdc] {
+puts [format "views_boundary: %-17s %-3s %18s %18s" interface dir "setup flat/model" "hold flat/model"]
+dict for {interface fields} [read_interfaces $constraints] {
+  lassign [dict get $flat $interface] flat_setup flat_hold
   set inner [lmap clock [dict get $fields clocks] {expr {$clock in $port_clocks ? [continue] : $clock}}]
+  # write_timing_model writes arcs to the model's clock ports only, so a
+  # port on a clock made inside the block (a divider's output) has none.
+  # In this project those are scan ports, which carry data in shift mode,
+  # where every port is on clk_smp and the shift model is compared.
   if {[llength $inner]} {
-    puts "views_boundary: $interface not compared, its delays count from [join $inner {, }]"
+    puts [format "views_boundary: %-17s %-3s %8s %9s %8s %9s  not compared, %s is made inside the block and the model has no arc for it" \
+      $interface [dict get $fields direction] $flat_setup - $flat_hold - [join $inner {, }]]
     continue
   }
-  lassign [dict get $flat $interface] flat_setup flat_hold
   set model_setup [interface_slack [dict get $fields direction] [dict get $fields ports] max]
   set model_hold [interface_slack [dict get $fields direction] [dict get $fields ports] min]
-  puts [format "views_boundary: %-12s %-3s %8s %9s %8s %9s" $interface [dict get $fields direction] \
+  puts [format "views_boundary: %-17s %-3s %8s %9s %8s %9s" $interface [dict get $fields direction] \
     $flat_setup $model_setup $flat_hold $model_hold]
   foreach flat_value [list $flat_setup $flat_hold] model_value [list $model_setup $model_hold] {
     if {($flat_value eq "") != ($model_value eq "")} {

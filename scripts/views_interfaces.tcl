@@ -1,11 +1,13 @@
 # The interfaces of a stand-alone SDC view: the port delays that
-# views_sdc.tcl writes under a comment line with the interface's name.
-# Returns {name {direction in|out ports {patterns} clocks {names}}}.
+# views_sdc.tcl writes under a comment line with the interface's name. An
+# interface whose ports count from several clocks is split by clock
+# (scan_in/clk_half). Returns {name {direction in|out ports {patterns}
+# clocks {names}}}.
 proc read_interfaces {sdc} {
   set channel [open $sdc r]
   set lines [split [read $channel] \n]
   close $channel
-  set interfaces {}
+  set groups {}
   set current ""
   foreach line $lines {
     if {[regexp {^# (\w+)$} $line -> name]} {
@@ -18,14 +20,19 @@ proc read_interfaces {sdc} {
     if {$current eq ""} {
       error "read_interfaces: a port delay in $sdc stands under no interface name"
     }
-    dict set interfaces $current direction [expr {$command eq "set_input_delay" ? "in" : "out"}]
-    foreach key {ports clocks} values [list $words $clock] {
-      set old [expr {[dict exists $interfaces $current $key] ? [dict get $interfaces $current $key] : {}}]
-      dict set interfaces $current $key [lsort -unique [concat $old $values]]
-    }
+    dict set groups $current $clock direction [expr {$command eq "set_input_delay" ? "in" : "out"}]
+    set old [expr {[dict exists $groups $current $clock ports] ? [dict get $groups $current $clock ports] : {}}]
+    dict set groups $current $clock ports [lsort -unique [concat $old $words]]
   }
-  if {![dict size $interfaces]} {
+  if {![dict size $groups]} {
     error "read_interfaces: $sdc names no interface"
+  }
+  set interfaces {}
+  dict for {interface clocks} $groups {
+    dict for {clock fields} $clocks {
+      set name [expr {[dict size $clocks] > 1 ? "$interface/$clock" : $interface}]
+      dict set interfaces $name [dict merge $fields [list clocks [list $clock]]]
+    }
   }
   return $interfaces
 }
