@@ -91,7 +91,7 @@ proc setup_room {endpoints} {
 # endpoint gets one buffer for every 29 ps of setup at SS above
 # ECO_SETUP_KEEP, and three at most. An endpoint without a functional setup
 # check at SS (a scan input in shift mode) may take three.
-proc hold_buffers {short room margin} {
+proc hold_buffers {short room margin {wide {}}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set buffers 0
   dict for {pin slack} $short {
@@ -112,7 +112,8 @@ proc hold_buffers {short room margin} {
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     set count 0
     set now $slack
-    while {$now < $margin && $count < $allowed} {
+    set target [expr {[dict exists $wide $pin] ? [dict get $wide $pin] : $margin}]
+    while {$now < $target && $count < $allowed} {
       insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $load -location $location \
         -buffer_name eco_hold -net_name eco_hold_net
       incr count
@@ -123,6 +124,40 @@ proc hold_buffers {short room margin} {
       $pin $slack $now $count $setup]
   }
   return $buffers
+}
+
+# HOLD ON MOVED CLOCKS
+# A clock net that the clock session changed has no parasitics in a later
+# session, so the registers on it read their clock early and their hold
+# hopeful. On eco_p3 seven such endpoints passed the FF session with 3 ps
+# and missed by up to 2.95 ps at sign-off. The endpoints under the wider
+# margin whose instance has a pin on such a net are returned with that
+# margin, to be held to it.
+proc moved_clock_endpoints {short wide_margin} {
+  set file $::env(REPORTS_DIR)/6_0_eco_clock_nets.txt
+  if {![file exists $file]} {
+    return {}
+  }
+  set listing [open $file]
+  set clock_nets {}
+  foreach name [split [read $listing] \n] {
+    if {$name ne ""} {
+      dict set clock_nets $name 1
+    }
+  }
+  close $listing
+  set wide {}
+  dict for {pin slack} $short {
+    set inst [sta::sta_to_db_inst [[get_pins $pin] instance]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
+        dict set wide $pin $wide_margin
+        break
+      }
+    }
+  }
+  return $wide
 }
 
 # SLOW NETS
@@ -275,6 +310,9 @@ proc eco_release {before step} {
   }
   close $changes
   puts "eco: $step: [dict size $changed] instances changed, [dict size $nets] nets to route again"
+  set listing [open $::env(REPORTS_DIR)/6_0_eco_${step}_nets.txt w]
+  puts $listing [join [dict keys $nets] \n]
+  close $listing
 
   set locked {}
   foreach inst [$block getInsts] {

@@ -5,14 +5,21 @@ eco_load $::env(ECO_INPUT_ODB) $::env(ECO_SIGNOFF_DIR)/parasitics/$corner.spef d
 
 slack_report "shift $corner before"
 set margin $::env(ECO_HOLD_MARGIN)
-set short [endpoints_under min $margin]
-puts "eco: [dict size $short] endpoints under $margin ps of shift hold at $corner"
+set wide_margin [expr {$margin + $::env(ECO_HOLD_CLOCK_MARGIN)}]
+set short [endpoints_under min $wide_margin]
+set wide [moved_clock_endpoints $short $wide_margin]
+dict for {pin slack} $short {
+  if {$slack >= $margin && ![dict exists $wide $pin]} {
+    dict unset short $pin
+  }
+}
+puts "eco: [dict size $short] endpoints under $margin ps of shift hold at $corner, [dict size $wide] of them on moved clocks under $wide_margin ps"
 
 set before [signatures]
 source $::env(FASTROUTE_TCL)
 log_cmd global_route -start_incremental
 
-set buffers [hold_buffers $short [setup_room $short] $margin]
+set buffers [hold_buffers $short [setup_room $short] $margin $wide]
 puts "eco: $buffers hold buffers"
 slack_report "shift $corner after the repair"
 
