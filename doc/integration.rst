@@ -2,7 +2,7 @@ Predistorter integration notes
 ==============================
 
 The predistorter is one flat hard block, ``dpd``, with eight SRAM macros
-and 90,620 standard cells in run ``route_p``. It takes the transmit samples
+and 90,683 standard cells in run ``eco_p3``. It takes the transmit samples
 on its west edge, drives the DAC and takes the feedback samples on its east
 edge, and has the APB and test ports on its south edge. The sample clock
 ``clk_smp`` enters on the east edge and the APB clock ``pclk`` on the south
@@ -13,13 +13,14 @@ block's M9 straps.
 These notes give what the top level needs to place, feed and time the block.
 The function and the derivations are in the *Predistorter specification* and
 the ports and registers in the *Predistorter interface*. Unless the text
-names another run, a figure comes from run ``route_p``, the latest routed
-run (RTL of commit 2d11bcc, flow scripts of commit 2e03846). It was built
-stage by stage, not by ``make signoff`` from a clean checkout, which was
-last run as ``release_1`` (commit 4c6404e). The block is not signed off,
-and the timing figures will change with the next routed run. The hand-off
-views were built and read on ``release_1``'s database only (section *Open
-items*).
+names another run, a figure comes from run ``eco_p3``, the ECO stage on
+the routed database of run ``route_p`` (RTL of commit 2d11bcc, flow scripts
+of commit 2e03846, ECO stage of commit 31b9659). ``route_p`` was built stage
+by stage, not by ``make signoff`` from a clean checkout, which was last run
+as ``release_1`` (commit 4c6404e). The block is not signed off, and the
+timing figures will change with the next routed run. The hand-off views
+were built from ``eco_p3``'s database and read by their consumer tools
+(section *Open items*).
 
 Outline
 -------
@@ -79,45 +80,45 @@ top level delivers only the two port clocks. Both are timed with a
 Every port budget counts from the mean clock arrival at the block's port
 registers, and the top level matches the neighbours' trees to that arrival
 (*Predistorter specification*, section *Port budgets*). The sign-off
-command's clocks check of ``route_p`` measured it with extracted
+command's clocks check of ``eco_p3`` measured it with extracted
 parasitics:
 
 ============ ====== ============== ======== ======== ========
 clock        mode   port registers SS (ps)  TT (ps)  FF (ps)
 ============ ====== ============== ======== ======== ========
-``clk_smp``  func   162            283.3    219.8    186.3
-``pclk``     func   78             390.6    308.7    261.9
+``clk_smp``  func   162            284.8    220.9    187.2
+``pclk``     func   78             390.9    308.9    262.1
 ``clk_half`` func   10             297.8    230.0    193.4
 ``clk_qtr``  func   10             298.6    235.7    202.0
-``clk_smp``  shift  260            284.5    221.3    187.9
+``clk_smp``  shift  260            285.0    221.7    188.2
 ============ ====== ============== ======== ======== ========
 
-The ``clk_smp`` port registers lie within 22.4 ps of their mean at SS, 21.5
-ps at TT and 21.5 ps at FF. The ``clk_half`` and ``clk_qtr`` port registers
+The ``clk_smp`` port registers lie within 20.8 ps of their mean at SS, 20.4
+ps at TT and 20.6 ps at FF. The ``clk_half`` and ``clk_qtr`` port registers
 are the first and last flops of scan chains, whose ports are used in shift
-mode only. At SS the ``clk_smp`` mean is 164.1 ps earlier than in
+mode only. At SS the ``clk_smp`` mean is 162.6 ps earlier than in
 ``release_1`` (447.4 ps), so neighbour trees matched to ``release_1`` must
 be matched again.
 
-The clock report of ``route_p`` gives the whole trees, from the
+The clock report of ``eco_p3`` gives the whole trees, from the
 ``clk_smp`` pin to the earliest and the latest register or macro clock pin.
 It takes the late arrival, with the 5% derate, on the parasitics of the
 flow's final report, and comes out above the sign-off command's figures
-(one APB port register is at 409.7 ps in the report and at 384.9 ps in
+(one APB port register is at 410.0 ps in the report and at 385.1 ps in
 sign-off, at SS). Insertion counts from the ``clk_smp`` pin, so a divided
 clock's includes its divider.
 
 ============ ====== ================ ================ ================
 clock        limit  SS (ps)          TT (ps)          FF (ps)
 ============ ====== ================ ================ ================
-``clk_smp``  350    284.3 to 330.5   217.2 to 260.9   181.2 to 224.2
+``clk_smp``  350    281.5 to 333.5   215.0 to 260.8   179.5 to 224.2
 ``clk_half`` 420    303.8 to 355.5   231.3 to 279.2   192.3 to 238.2
 ``clk_qtr``  420    299.2 to 352.0   234.1 to 280.0   199.2 to 241.8
-``pclk``     none   409.7 to 420.0   323.2 to 331.7   273.5 to 281.9
+``pclk``     none   410.0 to 420.3   323.4 to 332.0   273.7 to 282.2
 ============ ====== ================ ================ ================
 
 In shift mode the same trees carry ``clk_smp``. Their latest pins at SS are
-at 330.5, 359.5, 319.9 and 312.2 ps, in the order of the table. The
+at 333.5, 359.5, 319.9 and 312.2 ps, in the order of the table. The
 insertion at SS meets the specification's limits, and the skew within each
 clock is at most 52.8 ps (``clk_qtr`` at SS) against 80 ps. ``release_1``
 missed the limits with 516.6, 547.7 and 491.2 ps. The neighbour trees must
@@ -309,46 +310,38 @@ with its figure.
 ========================================== ================================= ======================
 item                                       figure                            run
 ========================================== ================================= ======================
-setup at SS in func                        -1.5 ps, 4 endpoints (a           ``route_p``
-                                           multiplier's carry in branch B)
-hold at FF in func                         -2.5 ps on ``fb_b_data[0]``,      ``route_p``
-                                           6 endpoints
-hold in shift                              -10.4 ps at SS, -2.7 ps at TT     ``route_p``
-                                           (``scan_in[2]``), -1.8 ps at FF
-                                           (``fb_b_data[0]``)
-slew at FF behind one placement buffer     328.1 ps against 320 on 16 pins   ``route_p``
-latency match at crossing pairs            49.6 ps at SS against 40 (46.1 at clock report on
-                                           TT, 44.1 at FF)                   ``route_p``
+hold at FF and TT, both modes              -3.0 ps at FF on 7 endpoints,     ``eco_p3``
+                                           -0.6 ps at TT on one, all on
+                                           clocks moved by the ECO stage
+corner spacing on M2                       one miss between a net routed by  ``eco_p3``
+                                           the ECO stage and a held net
 ``clk_smp`` at placement, current RTL      -56.3 ps against -42              ``place_p``
-route of the ECO stage                     4 router violations on M2         ``eco_p``
-SS Liberty model against flat timing       ports 6 to 94 ps too hopeful      views of ``release_1``
 ``pready`` while ``presetn`` is asserted   stays high until the next         RTL of commit 2d11bcc
                                            ``pclk`` edge
-cell count                                 90,620 against the plan's 50,000  ``route_p``
+cell count                                 90,683 against the plan's 50,000  ``eco_p3``
 ========================================== ================================= ======================
 
-Two of the hold misses start at ports. Until they are repaired,
-``fb_b_data[0]`` must be held 2.5 ps past the mean clock arrival at FF in functional mode,
-and ``scan_in[2]`` 10.4 ps at SS in shift mode. The other five functional
-hold misses are inside the capture unit (down to -1.0 ps). The interface
+None of the hold misses starts or ends at a port. The interface
 description tells the APB master to ignore ``pready`` in reset
 (*Predistorter interface*, section *Resets and transfers*).
 
 For the hand-over itself:
 
-* ``make finish`` writes the GDS, the netlist, the SPEF and the DEF, and the
-  constraints of both modes are in ``constraints/``. ``make views`` builds
-  the hand-off set (GDS, LEF abstract, Liberty at SS, TT and FF, netlist,
-  SPEF, stand-alone SDC for both modes and the pin order), and
-  ``make views-check`` reads each view with its consumer tool.
-* The views have been built and read on ``release_1``'s database only, not
-  on ``route_p``'s (record *Hand-off views of run release_1*). The port
-  delays of the stand-alone SDC hold the insertion of the database that
-  they were built from, so the views of ``release_1`` do not fit
-  ``route_p``.
-* The SS Liberty model times the ports more hopefully than the flat netlist.
-  Until it is corrected, the top level judges port hold and input setup by
-  flat timing with the netlist, SPEF and SDC views.
+* ``make signoff`` writes the GDS, the netlist, the SPEF and the DEF of
+  the ECO database, and the constraints of both modes are in
+  ``constraints/``. ``make views`` builds the hand-off set (GDS, LEF
+  abstract, Liberty models per mode and corner with a second library of the
+  earliest outputs, netlist, SPEF, stand-alone SDC per mode and corner with
+  that corner's insertion, and the pin order), ``make views-check`` reads
+  each view with its consumer tool, and ``make views-boundary`` compares
+  each model's port timing with flat timing of the netlist.
+* On ``eco_p3`` the views were built and read by ``make signoff-checks``,
+  and every model agreed with flat timing within 5 ps in both modes at SS,
+  TT and FF. The models carry the block's derates, so the top level sets
+  the block instance's own derate to 1. In functional mode the models have
+  no arcs for scan chains 0 to 9, which run on clocks made inside the
+  block; a top level that times those chains uses flat timing (record
+  *Hand-off views*).
 * The DRC figure covers 68 of 340 windows, one fifth of the die, in the
   rules that the sign-off command judges (README, section *Targets and
   results*).

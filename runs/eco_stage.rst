@@ -193,3 +193,7 @@ Failed or not checked
   was run as ``make eco FLOW_NAME=rel1`` on the copy, and the check loop
   was read, not run.
 * Shift mode and TT were not repaired in the stage, only judged by sign-off.
+
+The stage's later runs on route_p's database, with the route in rounds,
+the shift-mode sessions, the slow nets and the crossing session, are in
+the record *ECO stage on route_p*.

@@ -1,0 +1,165 @@
+ECO stage on route_p (eco_p2, eco_p3)
+=====================================
+
+Run ``route_p`` (record *Routed run of the closure fixes*) left five
+classes open at sign-off: setup at SS (-1.5 ps), hold at FF in func
+(-2.5 ps), hold in shift (-10.4 ps at SS), slew at FF (328.1 ps on 16 pins)
+and, in the clock report, the crossing pairs (49.6 ps at SS). The first ECO
+run on it (``eco_p``) repaired setup and functional hold in its sessions,
+but its route of the changed nets left 4 violations on M2 and the stage
+stopped. We extended the stage and ran it twice on route_p's final
+database, each time as ``make eco FLOW_NAME=flow-p ECO_CORES=4``, and
+judged each result with the whole sign-off command.
+
+Changes to the stage
+--------------------
+
+* **Route in rounds** (``flow/eco_route.tcl``). eco_p's 4 violations were
+  one end-of-line conflict between a new hold buffer net and a held net,
+  which the router could not move because a held net is fixed wiring to
+  it. A round that ends with violations now writes its database, and the
+  next round takes the wires off every signal net that those violations
+  name, held neighbours included, routes them globally again and routes
+  them in detail with everything else held. The held nets' guides are
+  restored after each round for that global route. At most three rounds
+  run.
+* **Slow nets** (``split_slow_nets`` in the setup session). The design
+  repair saw no slew miss in these sessions: with the loaded parasitics it
+  falls back to its own wire estimate (EST-0027) and repaired nothing on
+  the 85-load enable net ``net9427``. Sign-off's FF slew on that net ran 3%
+  above its SS slew (328.1 against 319.0 ps), so each net whose loads come
+  within 5% of the 320 ps limit at SS gets its loads split in two halves
+  along their longer spread, each behind a buffer of the driver's kind.
+  Only ``net9427`` qualified.
+* **Shift-mode hold** (``flow/eco_shift.tcl``), one session at SS and one
+  at FF with the shift constraints, placing delay buffers as the hold
+  session does.
+* **Crossing latencies** (``flow/eco_clock.tcl``, record *Crossing
+  latencies on the routed database of route_p*), the first session, in
+  eco_p3 only.
+* The setup session now writes its endpoints under 100 ps of setup at SS,
+  and the hold and shift sessions take their setup room from that table,
+  so that the registers the clock session moved are judged by their new
+  setup.
+
+A trial that kept every net with a wire within 0.5 um of an open net's
+guides as the router's own (to have the router check all rules against
+them, below) left 9,581 such nets on eco_p2's database. Pin access took
+13 min, the first pass used 25 GB and ended with 495 violations, and each
+further pass took about 18 min. It was stopped and is not in the stage.
+
+Sessions
+--------
+
+Lines from the ECO log of eco_p3::
+
+    eco: SS before: 2075 crossing pairs, worst 49.6 ps, 284 over 34 ps, 30 over 40 ps
+    eco: SS after round 3: 2075 crossing pairs, worst 34.5 ps, 23 over 34 ps, 0 over 40 ps
+    eco: 16 clock delay buffers, 183 registers moved, 0 kept for setup
+    eco: net9427: 85 loads split in two halves of 43 and 42
+    eco: SS after the repair: worst setup slack 3.4 ps, 0 endpoints under 0
+    eco: FF before: worst hold slack -3.3 ps, 11 endpoints under 0
+    eco: 35 hold buffers
+    eco: FF after the repair: worst hold slack 3.0 ps, 0 endpoints under 0
+    eco: shift SS before: worst hold slack -10.0 ps, 1 endpoints under 0
+    eco: shift SS after the repair: worst hold slack 12.3 ps, 0 endpoints under 0
+    eco: round 1: 251 nets to route, 91046 nets held
+    eco: round 1: 6 violations after detailed route
+    eco: round 2: 12 nets of the last violations released: ...
+    eco: round 2: 112 nets to route, 91185 nets held
+    eco: round 2: 0 violations after detailed route
+    eco_patch: 91234 nets before, 91297 after: 90 rerouted, 63 added, 0 removed, 0 rerouted outside the patch
+
+The first round left 6 shorts on M2, each between a new net (clock delay or
+hold buffer) and a held net, one of them a ``clk_qtr`` leaf. The second
+round released the 12 nets, and the 100 others whose wires the incremental
+global route took off with them, and routed them clean.
+
+In eco_p2 (no clock session) the sessions read +3.4 ps of setup at SS,
++3.0 ps of hold at FF (30 buffers), and shift hold +11.9 ps at SS and
++3.3 ps at FF (10 buffers). Its first round left 4 violations between a
+hold buffer net and the held net ``_009183_``, and the second round, with
+those two nets released, routed 102 nets clean in 2 min 29 s.
+
+The shift sessions put two buffers ahead of
+``u_correlator.u_lane_a.r_re[25]`` SI at SS and two more at FF. The FF
+session reads the first two buffers' nets without parasitics, and the
+scan input's long net lost its parasitics with them, so it saw -13.1 ps
+where the routed layout has about +12 ps. Those two buffers are not needed
+for hold, and shift-mode setup has more than 5 ns.
+
+Sign-off
+--------
+
+Both runs were judged by the sign-off command on the ECO's flow folder,
+eco_p2 by ``signoff run signoff/dpd.toml -D flow=flow-p-eco -j 8 --record``
+(57 min), and eco_p3 by ``make signoff-checks FLOW_NAME=flow-p``, which runs
+the command with ``-j 10 --record`` beside the hand-off views and every own
+check (48 min).
+
+================================ ============== ============== ==============
+figure                           route_p        eco_p2         eco_p3
+================================ ============== ============== ==============
+setup, func SS                   -1.5 ps, 4     +3.6 ps        +3.5 ps
+hold, func FF                    -2.5 ps, 6     +3.0 ps        -3.0 ps, 7
+hold, func TT                    pass           +5.5 ps        -0.6 ps, 1
+hold, shift SS                   -10.4 ps       +12.2 ps       +4.6 ps
+worst slew, FF                   328.1 ps (16)  271.2 ps       271.2 ps
+routing check (sign-off)         pass           1 corner       the same miss
+                                                spacing on M2
+crossing pairs, SS (clock        49.6 ps (30)   49.6 ps (30)   36.1 ps (0)
+report)
+sign-off verdict                 FAIL, 24       FAIL, 25       FAIL, 26
+                                 passed         passed         passed
+================================ ============== ============== ==============
+
+eco_p2's sign-off (``signoff run signoff/dpd.toml -D flow=flow-p-eco -j 8
+--record``, 57 min) passed every check but routing; slack and electrical
+failed only on their pending rows, which nothing failed under. The routing
+check found one corner spacing miss on M2 between ``_017206_``, a net the
+ECO routed, and ``_029592_``, a held net: the router holds a new wire to
+no corner spacing rule against wiring it holds fixed. The router's own
+rule check (``drt::check_drc``) finds it too, on a 12 x 11 um box in 12 s,
+but over a 50 x 50 um box it reported 86 further items on wiring that
+sign-off passes, and over the whole die it took 37 GB within 4 minutes
+and was stopped. It is therefore not used as a gate.
+
+eco_p3's sign-off failed on the same corner spacing miss, and on hold:
+-3.0 ps at FF on 7 endpoints and -0.6 ps at TT on one, in both modes. All
+seven are registers that the clock session moved behind a delay buffer or
+left on a leaf it lightened (``u_clocks.release_count[2]`` D, and the SI
+pins of six ``u_capture`` and ``u_swap`` registers). In the FF session
+their clock nets had no parasitics, so the capture edge read early and
+their hold hopeful, and each passed there with the 3 ps margin. Every own
+check passed on eco_p3: the clock report (crossing 36.1 / 36.3 / 36.4 ps at
+SS / TT / FF, skew at most 52.8 ps, insertion 333.5 / 355.5 / 352.0 ps at
+SS), the hand-off views with their boundary comparison, SLVT share,
+floorplan and scan targets, phase, scan shift and four-state simulations.
+
+Time and memory of eco_p3, from each step's ``.time`` file, 4 threads:
+
+============ ============= =========
+step         time          peak
+============ ============= =========
+clock        4 min 11 s    2.58 GB
+setup        2 min 32 s    2.58 GB
+hold         2 min 42 s    2.61 GB
+shift SS     2 min 42 s    2.60 GB
+shift FF     2 min 31 s    2.63 GB
+route 1      36 min 56 s   13.6 GB
+route 2      6 min 17 s    6.85 GB
+finish       6 min 44 s    3.99 GB
+============ ============= =========
+
+With the sign-off extraction of the source folder ahead of it (about 7 min),
+the stage took 74 min (00:24 to 01:38 by the log times).
+
+What was not run or checked
+---------------------------
+
+* The corner spacing rule between newly routed wires and held wiring is
+  checked only by sign-off's routing check, after the stage.
+* Changed nets have no parasitics in the later sessions, which made the
+  FF shift session add two buffers that hold does not need (above).
+* The eco_p3 database was not built by a clean-checkout ``make signoff``:
+  the stage ran on route_p's final database, whose stages ran one by one.

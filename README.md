@@ -13,8 +13,8 @@ registers are 32-bit APB.
 
 ![routed block](runs/routed.png)
 
-The picture shows run `route_p` (flow folder `flow-p`, scripts of commit
-2e03846, RTL 2d11bcc), drawn by `make picture` from its final DEF. Macros are outlined
+The picture shows run `eco_p3` (the ECO stage on run `route_p`, flow folder
+`flow-p-eco`, RTL 2d11bcc), drawn by `make picture` from its final DEF. Macros are outlined
 and named, standard cells are shaded by unit, and the signal wires on M5 to
 M7 and the M9 supply straps are drawn faint. Synthesis flattens the design,
 so only registers keep their unit's name. Every other cell takes the unit
@@ -24,27 +24,33 @@ chains form a group of their own, and 52 cells are left without a unit.
 
 ## Status
 
-Not signed off. The latest routed run is `route_p` (record
-`runs/route_p.rst`): the current RTL with the fixed outline, the grid of
-commit 9dfebfa, the reworked tree step and the global-route hooks, run
-stage by stage on 12 threads (the scripts of commit 2e03846; later commits
-change no input of its stages but the pin script, whose pins are equal).
-Detailed route ended with no violation in 1 h 5 min. The sign-off command
-(`-j 10 --record`, figures in `runs/signoff.csv`) ended in SIGNOFF FAIL with 24
-checks passed; ir and clocks failed only on pending rows of `release_1`
-that no longer fail, and slack and electrical are open.
-Open on `route_p`: setup at SS -1.5 ps (4 endpoints), hold at FF -2.5 ps in
-func and -10.4 ps at SS in shift, 16 pins of slew at FF up to 328.1 ps, and
-the clock report's crossing pairs (49.6 ps at SS against 40). Insertion
-delay, static IR drop and clock slew, the largest misses of `release_1`,
-now pass. The ECO stage (`make eco`, called by `make signoff`) repaired
-setup and hold in its sessions on `route_p`, but its route of the changed
-nets left 4 violations, so it produced no database (run `eco_p`).
+Not signed off. The latest judged database is run `eco_p3` (record
+`runs/eco_route_p.rst`): the ECO stage (`make eco`, commit 31b9659 with the
+route script of 49065d8) on the routed database of run `route_p` (record
+`runs/route_p.rst`; the current RTL with the fixed outline, the grid of
+commit 9dfebfa, the reworked tree step and the global-route hooks, run stage
+by stage with the scripts of commit 2e03846). `make signoff-checks` on it
+ran the sign-off command (`-j 10 --record`, figures in `runs/signoff.csv`)
+beside the hand-off views and every own check. The sign-off command ended in
+SIGNOFF FAIL with 26 checks passed. Two items failed:
+
+* hold: -3.0 ps at FF on 7 endpoints and -0.6 ps at TT on one, in both
+  modes, all on registers whose clock the ECO's crossing session moved;
+* routing: one corner spacing miss on M2 between a net that the ECO
+  routed and a net that it held.
+
+Every own check passed on `eco_p3`: the clock report (insertion 333.5 /
+355.5 / 352.0 ps at SS, skew at most 52.8 ps, crossing pairs 36.1 ps at SS
+against 40), the hand-off views with their boundary comparison, the SLVT
+share, the floorplan and scan targets, and the phase, scan shift and
+four-state simulations. On `route_p` the ECO stage closed setup (-1.5 to
++3.5 ps), shift hold (-10.4 to +4.6 ps), slew at FF (328.1 to 271.2 ps) and
+the crossing pairs (49.6 to 36.1 ps).
 
 `make signoff` from a clean checkout has been run once, on commit 4c6404e
-(run `release_1`, record `runs/release_1.rst`, 4 h 51 min), and not since.
-Figures come from the runs named in each row (run table `runs/runs.csv`,
-records in `runs/`).
+(run `release_1`, record `runs/release_1.rst`, 4 h 51 min), and not since:
+release 1.0 has not been made. Figures come from the runs named in each row
+(run table `runs/runs.csv`, records in `runs/`).
 
 RTL freeze: commit 2f87111. After it, an RTL change needs a reason from a
 report, a review or a failing test. The three last RTL changes before it each
@@ -92,51 +98,50 @@ Closed:
   mapping runs on one core for 6 to 11 minutes, and CI runs it in full
   because the floorplan check judges the synthesized netlist.
 * Routed block without overflow or router violation (`route_p`, 1 h 5 min
-  of detailed route on 12 threads, 32.7 GB). Insertion delay at SS 330.5 /
-  355.5 / 352.0 ps against 350 / 420 / 420, skew at most 52.8 ps (clock
-  report); static IR drop 2.54% on VDD and 2.50% on VSS at SS; clock slew
-  at TT within 60 ps; SLVT share 9.5% (8,654 of 90,620 cells); floorplan
-  and scan targets; scan shift through all 16 chains.
-* The sign-off command on `route_p` passes every check but slack and
-  electrical (open), and ir and clocks, which fail only on pending rows of
-  `release_1` that no longer fail.
+  of detailed route on 12 threads, 32.7 GB), and the ECO stage on it with
+  0 router violations after two route rounds (`eco_p3`). On `eco_p3`:
+  insertion delay at SS 333.5 / 355.5 / 352.0 ps against 350 / 420 / 420,
+  skew at most 52.8 ps and crossing pairs at most 36.1 ps against 40
+  (clock report); static IR drop 2.54% on VDD and 2.50% on VSS at SS;
+  clock slew at TT within 60 ps; setup met at every corner (+3.5 ps at
+  SS); slew within 320 ps (271.2 ps at FF); SLVT share within 35%;
+  floorplan and scan targets; scan shift through all 16 chains.
+* The sign-off command on `eco_p3` passes every check but slack (hold,
+  below) and routing (one corner spacing miss, below).
 * Phase, four-state and scan shift simulations, the floorplan and scan
   target check, the clock report and the SLVT share check, each seen to fail
   on a bad input.
-* Hand-off views (`make views`): GDS, LEF abstract, Liberty at SS, TT and
-  FF, netlist, SPEF, stand-alone SDC for both modes and the pin order,
-  each read by its consumer tool on `release_1`'s database (record
-  `runs/handoff_views.rst`). Integration notes in `doc/integration.rst`.
+* Hand-off views (`make views`): GDS, LEF abstract, Liberty models per
+  mode and corner (with a second library of the earliest outputs),
+  netlist, SPEF, stand-alone SDC per mode and corner, and the pin order.
+  `make signoff-checks` built them from `eco_p3`'s database and read each
+  with its consumer tool, and every model's port timing agreed with flat
+  timing within 5 ps in both modes at SS, TT and FF (records
+  `runs/handoff_views.rst`, measured there on `route_p`, and
+  `runs/eco_route_p.rst`). Integration notes in `doc/integration.rst`.
 
-Open (each stands in `signoff/pending` with its figure, from `route_p`):
+Open (each sign-off item stands in `signoff/pending` with its figure):
 
-* Setup at SS in func: -1.5 ps on 4 endpoints, a multiplier's carry in
-  branch B's tap 0 (`release_1` -27.1 ps on the swap counter).
-* Hold at FF: -2.5 ps in func on the feedback port `fb_b_data[0]` into
-  the capture registers; in shift -10.4 ps at SS and -2.7 ps at TT on
-  `scan_in[2]` into a correlator lane register's SI pin, -1.8 ps at FF.
-* Slew at FF: 16 pins up to 328.1 ps against 320, all loads of one
-  85-load placement buffer, which the repair on the global routes did not
-  see.
-* Crossing pairs (clock report): 49.6 ps at SS (30 pairs over 40), 46.1 at
-  TT, 44.1 at FF, from `u_swap`'s `clk_smp` registers into
-  `u_apb.response_data` on `clk_qtr`; 38.9 ps at SS at the tree step.
-* The ECO stage (`make eco`, records `runs/eco_stage.rst` and
-  `runs/route_p.rst`) completes on `release_1`'s database (0 violations,
-  6.5 GB, 38 min) but left 4 router violations on M2 on `route_p`'s, so
-  `make signoff` stops there. Its sessions reached +3.4 ps setup at SS and
-  +3.0 ps hold at FF on `route_p`.
-* The SS Liberty model of the block times the ports 6 to 94 ps more
-  hopefully than the flat netlist (`make views-boundary`, record
-  `runs/handoff_views.rst`).
+* Hold in both modes on `eco_p3`: -3.0 ps at FF on 7 endpoints and -0.6 ps
+  at TT on one (`u_clocks.release_count[2]` D and the SI pins of six
+  `u_capture` and `u_swap` registers). Each is a register whose clock net
+  the ECO's crossing session changed; those nets had no parasitics in the
+  hold session, which therefore read their hold as met.
+* Routing on `eco_p3`: one corner spacing miss on M2 between `_017206_`,
+  which the ECO routed again, and `_029592_`, which it held as fixed
+  wiring. The router does not hold a new wire to the corner spacing rule
+  against held wiring, and the stage has no check that finds it before
+  sign-off (record `runs/eco_route_p.rst`).
 * `pready` clears only on a `pclk` edge, so when `presetn` falls while it
   is high it stays high until the next edge; the interface description
   tells the master to ignore it in reset.
 * Placement of the current RTL (`place_p`, record `runs/place_p.rst`):
   clk_smp -56.3 ps against -42 on branch B's cross-term multiplier, from
   where the placer puts the multiplier cones, not from their logic.
-* The block is 90,620 cells in `route_p` (the SLVT share check's count)
-  against the plan's 50,000.
+* The block is 90,683 cells in `eco_p3` against the plan's 50,000.
+* The ECO stage's later sessions see the nets changed by earlier sessions
+  without parasitics; besides the hold misses above, this made the FF
+  shift session add two delay buffers that hold does not need.
 * Release 1.0 (a clean-checkout `make signoff` with the views and
   `signoff run --release`) has not been run.
 
@@ -171,33 +176,33 @@ the `muted` run (`SEARCH_PEAK` with branch A silent) catches
 |---|---|---|---|
 | transmit in to DAC out, both branches | at most 12 cycles, equal | 10 and 10 | bench, `+test=workload` |
 | window accumulation | at most 22,528 `clk_half` cycles | 10,240 | bench, `+test=workload` |
-| bench on RTL and netlists | 12 runs pass | pass on RTL, synthesized and final netlist | `route_p` |
+| bench on RTL and netlists | 12 runs pass | pass on RTL, synthesized and final netlist | `eco_p3` |
 | coverage | 90% lines and branches | 97.75% and 97.21% | `route_p` (RTL 2d11bcc) |
 | mutants | 85% of 30, 70% of 20 | 93.3% and 100% (two survivors, below) | `route_p` (RTL 2d11bcc) |
 | dividers in a fixed phase, swap in each `clk_qtr` phase | pass | pass | `make phase` |
 | no unknown control output after reset | pass | pass | `make xcheck` |
 | starting utilization | 54% | 54.3%, outline fixed at 196.569 by 164.468 um (32,329.3 um², limit 32,400) | `place_e8_split`, commit 5e913b3; `route_p` |
-| placed cells | about 50,000 | 87,320 placed, 90,620 routed | `place_p`, `route_p` |
+| placed cells | about 50,000 | 87,320 placed, 90,620 routed, 90,683 after the ECO stage | `place_p`, `route_p`, `eco_p3` |
 | clk_smp WNS at placement | at least -42 ps | -37.6 ps (RTL 64931db); -56.3 ps on the current RTL | `place_k`; `place_p` (2d11bcc) |
 | clk_half WNS at placement | at least -83 ps | +10.0 ps (RTL 64931db); -35.4 ps on the current RTL | `place_k`; `place_p` (2d11bcc) |
 | clk_qtr WNS at placement | at least -167 ps | +182.7 ps (RTL 64931db); +339.4 ps on the current RTL | `place_k`; `place_p` (2d11bcc) |
-| SLVT share | at most 35% of cells | 9.5% | `route_p` |
-| setup, both modes, SS/TT/FF | no violation | -1.5 ps (func SS, 4 endpoints); the rest met | `route_p` (`release_1`: -27.1 ps) |
-| hold, both modes, SS/TT/FF | no violation | func: -2.5 ps at FF (6 endpoints); shift: -10.4 ps at SS, -2.7 ps at TT, -1.8 ps at FF | `route_p` |
-| insertion delay at SS | 350 / 420 / 420 ps | 330.5 / 355.5 / 352.0 ps (func) | clock report on `route_p` (`release_1`: 516.6 / 547.7 / 491.2) |
-| skew within each clock | 80 ps | at most 52.8 ps | clock report on `route_p` |
-| crossing latency match | 40 ps | 49.6 ps at SS, 46.1 at TT, 44.1 at FF | clock report on `route_p` (`release_1`: 41.8 at SS) |
-| routing | no overflow, no violation | 0 and 0 | `route_p` |
-| static IR drop at SS | at most 3% per rail | 2.54% VDD, 2.50% VSS | `route_p` (`release_1`: 10.18% and 7.90%) |
-| power on the bench workload | figure | 65.6 mW (estimate) | `route_p` |
-| DRC, LVS | clean | DRC clean in the judged rules on 68 of 340 windows (112,196 markers in 18 rules that stock blocks break too, not judged), LVS pass | `route_p` |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL, 24 checks pass; slack and electrical open; ir and clocks fail only on stale pending rows | `route_p` |
+| SLVT share | at most 35% of cells | 9.5% (`route_p`); passes on `eco_p3` | `route_p`, `eco_p3` |
+| setup, both modes, SS/TT/FF | no violation | met, +3.5 ps at SS (`route_p`: -1.5 ps) | `eco_p3` |
+| hold, both modes, SS/TT/FF | no violation | -3.0 ps at FF (7 endpoints), -0.6 ps at TT (1), in both modes; SS met (`route_p`: -2.5 ps func FF, -10.4 ps shift SS) | `eco_p3` |
+| insertion delay at SS | 350 / 420 / 420 ps | 333.5 / 355.5 / 352.0 ps (func) | clock report on `eco_p3` (`release_1`: 516.6 / 547.7 / 491.2) |
+| skew within each clock | 80 ps | at most 52.8 ps | clock report on `eco_p3` |
+| crossing latency match | 40 ps | 36.1 ps at SS, 36.3 at TT, 36.4 at FF | clock report on `eco_p3` (`route_p`: 49.6 at SS) |
+| routing | no overflow, no violation | 0 and 0 from the router; sign-off finds 1 corner spacing miss on M2 | `route_p`; `eco_p3` |
+| static IR drop at SS | at most 3% per rail | 2.54% VDD, 2.50% VSS | `eco_p3` (`release_1`: 10.18% and 7.90%) |
+| power on the bench workload | figure | 65.7 mW (estimate) | `eco_p3` |
+| DRC, LVS | clean | DRC clean in the judged rules on 68 of 340 windows (112,204 markers in 18 rules that stock blocks break too, not judged), LVS pass | `eco_p3` |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL, 26 checks pass; slack (hold) and routing fail | `eco_p3` |
 
 Figures through a macro rest on its typical-only view and are estimates. The
 clock report used the parasitics of the flow's final report.
 
-The DRC figure covers a sample of the block, not all of it. In `route_p`,
-as in `release_1`, the sign-off command's drc check held the final GDS to the database over the
+The DRC figure covers a sample of the block, not all of it. In `eco_p3`,
+as in `route_p` and `release_1`, the sign-off command's drc check held the final GDS to the database over the
 whole die (no wire or cell missing) and then ran the flow's KLayout deck for
 ASAP7, 258 rules, on 68 of the die's 340 windows. The windows are the die cut
 20 by 17 (about 9.8 by 9.7 um, each read with a 0.6 um margin), and the
@@ -206,8 +211,8 @@ draws another set). Of the 258 rules, 48 are rules that stock ASAP7 blocks
 break too, which the command counts but does not judge: the cell-level rules
 of the kit's cells, spacing rules of M4 to M7 and spacing, width and
 enclosure rules of M8 and M9 that the technology LEF does not give the
-router, and the via array rules under the supply straps. In `route_p` the
-112,196 markers fall in 18 of them (31,090 in 20 in `release_1`; the
+router, and the via array rules under the supply straps. In `eco_p3` the
+112,204 markers fall in 18 of them (112,196 in `route_p`) (31,090 in 20 in `release_1`; the
 denser M7 and M5 straps of the new grid add via array markers). The other
 rules gave no marker. The
 figure leaves out the other 272 windows (four fifths of the area), the 48
@@ -255,8 +260,8 @@ Only SIGNOFF PASS from `signoff run signoff/dpd.toml` is signed off.
 | `make synth`, `make place` | flow through synthesis or detailed placement into `build/flow/` |
 | `make ci-flow`, `make early` | flow through global placement with its checks, and `signoff run --early` on it |
 | `make cts`, `make global-route`, `make route`, `make finish` | the later flow stages, through GDS |
-| `make eco FLOW_NAME=NAME` | ECO stage on a routed flow folder, into `build/NAME-eco`: setup at SS and hold at FF with sign-off's SPEF, then a detailed route of the changed nets only; it stops if the router leaves a violation (record `runs/eco_stage.rst`) |
+| `make eco FLOW_NAME=NAME` | ECO stage on a routed flow folder, into `build/NAME-eco`, one corner a session with sign-off's SPEF: crossing latencies, slow nets and setup at SS, hold at FF, shift-mode hold at SS and FF, then a detailed route of the changed nets only, in up to three rounds; it stops if the last round leaves a violation (records `runs/eco_stage.rst`, `runs/eco_route_p.rst`, `runs/clock_crossing.rst`) |
 | `make clock-report`, `make slvt-share` | clock report and SLVT share on a layout, each with a `-selftest` target |
 | `make views FLOW_NAME=NAME` | hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for both modes, pin order) into `build/NAME/views/`; `make views-check` reads each with its consumer tool (record `runs/handoff_views.rst`) |
 | `make picture FLOW_NAME=NAME` | the layout picture (macros named, cells shaded by unit) |
-| `make signoff` | rebuilds the layout, runs the ECO stage and builds the hand-off views from its database, runs the sign-off command on it (`-j 10 --record`, which writes `runs/signoff.csv`) and every own check, and ends with their verdicts |
+| `make signoff` | rebuilds the layout, runs the ECO stage, then `make signoff-checks`: the hand-off views of the ECO database with their reading and boundary comparison, the sign-off command on it (`-j 10 --record`, which writes `runs/signoff.csv`) and every own check, side by side, ending with their verdicts |
