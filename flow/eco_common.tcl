@@ -160,6 +160,20 @@ proc moved_clock_endpoints {short wide_margin} {
   return $wide
 }
 
+# Endpoints to repair: those under the margin, and those on moved clocks
+# under the wider margin, with the wider margin of each of the latter
+proc hold_endpoints {margin wide_margin where} {
+  set short [endpoints_under min $wide_margin]
+  set wide [moved_clock_endpoints $short $wide_margin]
+  dict for {pin slack} $short {
+    if {$slack >= $margin && ![dict exists $wide $pin]} {
+      dict unset short $pin
+    }
+  }
+  puts "eco: [dict size $short] endpoints to repair $where: [expr {[dict size $short] - [dict size $wide]}] under $margin ps, [dict size $wide] on moved clocks under $wide_margin ps"
+  return [list $short $wide]
+}
+
 # SLOW NETS
 # Design repair sees no slew miss in these sessions: it takes its own wire
 # estimate, not the loaded parasitics (EST-0027), and that estimate fell

@@ -9,15 +9,7 @@ source $::env(FASTROUTE_TCL)
 log_cmd global_route -start_incremental
 
 set margin $::env(ECO_HOLD_MARGIN)
-set wide_margin [expr {$margin + $::env(ECO_HOLD_CLOCK_MARGIN)}]
-set short [endpoints_under min $wide_margin]
-set wide [moved_clock_endpoints $short $wide_margin]
-dict for {pin slack} $short {
-  if {$slack >= $margin && ![dict exists $wide $pin]} {
-    dict unset short $pin
-  }
-}
-puts "eco: [dict size $short] endpoints under $margin ps of hold at FF, [dict size $wide] of them on moved clocks under $wide_margin ps"
+lassign [hold_endpoints $margin [expr {$margin + $::env(ECO_HOLD_CLOCK_MARGIN)}] "at FF"] short wide
 set buffers [hold_buffers $short [setup_room $short] $margin $wide]
 puts "eco: $buffers hold buffers"
 slack_report "FF after the repair"

@@ -5,15 +5,7 @@ eco_load $::env(ECO_INPUT_ODB) $::env(ECO_SIGNOFF_DIR)/parasitics/$corner.spef d
 
 slack_report "shift $corner before"
 set margin $::env(ECO_HOLD_MARGIN)
-set wide_margin [expr {$margin + $::env(ECO_HOLD_CLOCK_MARGIN)}]
-set short [endpoints_under min $wide_margin]
-set wide [moved_clock_endpoints $short $wide_margin]
-dict for {pin slack} $short {
-  if {$slack >= $margin && ![dict exists $wide $pin]} {
-    dict unset short $pin
-  }
-}
-puts "eco: [dict size $short] endpoints under $margin ps of shift hold at $corner, [dict size $wide] of them on moved clocks under $wide_margin ps"
+lassign [hold_endpoints $margin [expr {$margin + $::env(ECO_HOLD_CLOCK_MARGIN)}] "in shift at $corner"] short wide
 
 set before [signatures]
 source $::env(FASTROUTE_TCL)
