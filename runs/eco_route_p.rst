@@ -154,6 +154,19 @@ finish       6 min 44 s    3.99 GB
 With the sign-off extraction of the source folder ahead of it (about 7 min),
 the stage took 74 min (00:24 to 01:38 by the log times).
 
+A further run, eco_p4 (commit 8410047), holds every endpoint whose
+instance has a pin on a clock net that the clock session changed to a
+margin of 13 ps instead of 3 ps, in the hold and shift sessions. Its
+sessions repeated eco_p3's up to the hold session, which then placed 104
+hold buffers (79 endpoints on moved clocks) against 35, and the shift
+sessions 8 and 9. Its first route round had 395 nets to route and stood at
+12 violations after 11 of its 20 passes, about 4 min a pass at 17.8 GB,
+when this record was written. It was not finished and not judged by
+sign-off, so the moved-clock margin is untested at sign-off. The log line
+of the hold session counts both kinds of endpoint as under 3 ps; commit
+34ff454 moves the choice into one procedure and counts them apart, with
+the same endpoints chosen.
+
 What was not run or checked
 ---------------------------
 

@@ -47,6 +47,11 @@ four-state simulations. On `route_p` the ECO stage closed setup (-1.5 to
 +3.5 ps), shift hold (-10.4 to +4.6 ps), slew at FF (328.1 to 271.2 ps) and
 the crossing pairs (49.6 to 36.1 ps).
 
+Commit 8410047 holds the endpoints on moved clocks to a 13 ps margin in
+the ECO's hold and shift sessions, for eco_p3's hold misses. Its run
+`eco_p4` placed 104 hold buffers against 35 but had not finished its route
+at this landing, so the fix has not been judged by the sign-off command.
+
 `make signoff` from a clean checkout has been run once, on commit 4c6404e
 (run `release_1`, record `runs/release_1.rst`, 4 h 51 min), and not since:
 release 1.0 has not been made. Figures come from the runs named in each row
