@@ -310,18 +310,23 @@ with its figure.
 ========================================== ================================= ======================
 item                                       figure                            run
 ========================================== ================================= ======================
-hold at FF and TT, both modes              -3.0 ps at FF on 7 endpoints,     ``eco_p3``
-                                           -0.6 ps at TT on one, all on
-                                           clocks moved by the ECO stage
-corner spacing on M2                       one miss between a net routed by  ``eco_p3``
-                                           the ECO stage and a held net
+corner spacing between a net routed by     one miss on M2 (``eco_p3``), five ``eco_p3``, ``eco_p4``
+the ECO stage and a held net               on M2 and one on M4 (``eco_p4``)
 ``clk_smp`` at placement, current RTL      -56.3 ps against -42              ``place_p``
 ``pready`` while ``presetn`` is asserted   stays high until the next         RTL of commit 2d11bcc
                                            ``pclk`` edge
 cell count                                 90,683 against the plan's 50,000  ``eco_p3``
 ========================================== ================================= ======================
 
-None of the hold misses starts or ends at a port. The interface
+The hold misses of ``eco_p3`` (-3.0 ps at FF on 7 endpoints, none at a
+port) are met in ``eco_p4``, the same stage with a wider hold margin on the
+registers whose clocks it moved, which a partial sign-off run judged
+(setup and hold in both modes at every corner, slew, routing, DRC, LVS and
+clocks). The clock and port figures of this document are ``eco_p3``'s;
+the clock session of ``eco_p4`` made the same edits as that of ``eco_p3``,
+and the clock report puts the ``clk_smp`` insertion at SS at 334.1 ps
+against 333.5 ps. The
+interface
 description tells the APB master to ignore ``pready`` in reset
 (*Predistorter interface*, section *Resets and transfers*).
 

@@ -154,18 +154,47 @@ finish       6 min 44 s    3.99 GB
 With the sign-off extraction of the source folder ahead of it (about 7 min),
 the stage took 74 min (00:24 to 01:38 by the log times).
 
-A further run, eco_p4 (commit 8410047), holds every endpoint whose
-instance has a pin on a clock net that the clock session changed to a
-margin of 13 ps instead of 3 ps, in the hold and shift sessions. Its
-sessions repeated eco_p3's up to the hold session, which then placed 104
-hold buffers (79 endpoints on moved clocks) against 35, and the shift
-sessions 8 and 9. Its first route round had 395 nets to route and stood at
-12 violations after 11 of its 20 passes, about 4 min a pass at 17.8 GB,
-when this record was written. It was not finished and not judged by
-sign-off, so the moved-clock margin is untested at sign-off. The log line
-of the hold session counts both kinds of endpoint as under 3 ps; commit
-34ff454 moves the choice into one procedure and counts them apart, with
-the same endpoints chosen.
+Run eco_p4 (commit 8410047) holds every endpoint whose instance has a pin
+on a clock net that the clock session changed to a margin of 13 ps instead
+of 3 ps, in the hold and shift sessions. Its sessions repeated eco_p3's up
+to the hold session, which then placed 104 hold buffers (79 endpoints on
+moved clocks) against 35, and the shift sessions 8 and 9. The first route
+round had 395 nets to route and ended with 12 violations after 54 min
+(18.6 GB); the second released 24 nets and routed 124 clean in 6 min 27 s::
+
+    eco: round 1: 395 nets to route, 90978 nets held
+    eco: round 1: 12 violations after detailed route
+    eco: round 2: 124 nets to route, 91249 nets held
+    eco: round 2: 0 violations after detailed route
+    eco_patch: 91234 nets before, 91373 after: 164 rerouted, 139 added, 0 removed, 0 rerouted outside the patch
+
+The whole stage took 91 min (01:56 to 03:27 by the log times). For lack of time before the session's end it
+was judged by a partial sign-off run, ``signoff run signoff/dpd.toml
+--only slack,electrical,routing,drc,lvs,clocks -D flow=flow-p-eco4 -j 10``
+(SIGNOFF PARTIAL), and by the clock report. Worst slack of each mode and
+corner:
+
+====== ====== ========= =========
+mode   corner setup     hold
+====== ====== ========= =========
+func   SS     +3.5 ps   +12.1 ps
+func   TT     +108.5 ps +5.4 ps
+func   FF     +153.2 ps +2.7 ps
+shift  SS     +5158 ps  +12.0 ps
+shift  TT     +5463 ps  +8.4 ps
+shift  FF     +5633 ps  +3.2 ps
+====== ====== ========= =========
+
+The slack check failed only on the two hold rows of the pending list, under
+which nothing failed any more, and the rows were removed.Electrical, DRC, LVS and clocks
+passed. Routing failed on six corner spacing misses, five on M2 and one on
+M4, each between a net the stage routed again and a held net, against one
+in eco_p3: the more nets a route round releases, the more such places
+there are. The clock report on eco_p4 passes (crossing 36.0 / 36.3 / 36.4
+ps at SS / TT / FF, insertion 334.1 / 355.5 / 352.0 ps at SS).
+The log line of the hold session counts both kinds of endpoint as under
+3 ps; commit 34ff454 moves the choice into one procedure and counts them
+apart, with the same endpoints chosen.
 
 What was not run or checked
 ---------------------------
@@ -174,5 +203,11 @@ What was not run or checked
   checked only by sign-off's routing check, after the stage.
 * Changed nets have no parasitics in the later sessions, which made the
   FF shift session add two buffers that hold does not need (above).
-* The eco_p3 database was not built by a clean-checkout ``make signoff``:
-  the stage ran on route_p's final database, whose stages ran one by one.
+* The eco_p3 and eco_p4 databases were not built by a clean-checkout
+  ``make signoff``: the stage ran on route_p's final database, whose stages
+  ran one by one.
+* eco_p4 was judged by a partial sign-off run. The checks it left out
+  (among them the bench, mutants, gate-level simulation, IR drop and
+  power) passed on eco_p3, whose logic differs from eco_p4's only by
+  buffers, and were not run on eco_p4. The own checks other than the clock
+  report were not run on eco_p4.

@@ -24,4 +24,4 @@ eco_p,ECO stage on route_p (failed),,,+3.4,,+3.0,,4,"make eco FLOW_NAME=flow-p: 
 eco_clock,ECO clock session on route_p (global route of the changed nets only),,,-1.5,,-5.1,,,"flow/eco_clock.tcl on a copy of route_p's 6_final.odb with sign-off's SS SPEF: 16 BUFx3_ASAP7_75t_SL delay buffers ahead of 183 early clk_smp registers in three rounds; clock report with sign-off SPEF and placement parasitics for the 32 changed nets: crossing 36.6/36.9/37.1 ps at SS/TT/FF (route_p 49.6/46.1/44.1), skew clk_smp 51.0 ps at SS; setup -1.5 ps at SS unchanged; hold -2.4 ps at SS (3), -5.1 ps at FF (19); no detailed route, no sign-off"
 eco_p2,ECO stage on route_p; whole sign-off,90662,12314,+3.6,,+3.0,,1,"make eco FLOW_NAME=flow-p ECO_CORES=4, commit 921275d (no clock session): slow net net9427 split, setup +3.4 ps at SS in the session, 30 hold buffers at FF, 10 shift hold buffers; route round 1 left 4 violations, round 2 (2 nets released) 0; sign-off (-j 8, 57 min) SIGNOFF FAIL with 25 passed: slack and electrical fail only on stale pending rows, routing fails on one M2 corner spacing miss between a rerouted and a held net; crossing pairs 49.6 ps at SS (clock report)"
 eco_p3,ECO stage on route_p; whole sign-off and own checks,90683,12315,+3.5,,-3.0,,1,"make eco FLOW_NAME=flow-p ECO_CORES=4, commit 31b9659 with the route script of 49065d8: clock session 16 delay buffers for 183 registers (crossing 49.6 to 34.5 ps in the session), 35 hold buffers, 10 shift hold buffers; route rounds 1 (251 nets, 6 shorts) and 2 (112 nets, 0); stage 74 min, 13.6 GB peak; make signoff-checks: SIGNOFF FAIL with 26 passed, hold -3.0 ps at FF (7 endpoints on moved clocks) and -0.6 ps at TT, the same corner spacing miss as eco_p2; clock report crossing 36.1/36.3/36.4 ps, insertion 333.5/355.5/352.0 ps at SS, skew 52.8 ps; views built and within 5 ps of flat timing; SLVT, floorplan, phase, scan shift, four-state pass; power 65.7 mW"
-eco_p4,ECO stage on route_p (not finished),,,+3.4,,+3.0,,,"make eco FLOW_NAME=flow-p ECO_NAME=flow-p-eco4 ECO_CORES=4, commit 8410047: endpoints on clock nets changed by the clock session held to 13 ps in the hold and shift sessions; 104 hold buffers at FF (79 endpoints on moved clocks), 8 and 9 shift hold buffers; route round 1 with 395 nets at 12 violations after 11 of 20 passes (17.8 GB) when the session landed; not judged by sign-off"
+eco_p4,ECO stage on route_p; partial sign-off,,,+3.5,,+2.7,,6,"make eco FLOW_NAME=flow-p ECO_NAME=flow-p-eco4 ECO_CORES=4, commit 8410047: endpoints on clock nets changed by the clock session held to 13 ps in the hold and shift sessions; 104 hold buffers at FF (79 on moved clocks), 8 and 9 shift hold buffers; route round 1 (395 nets, 54 min, 18.6 GB) left 12 violations, round 2 (124 nets) 0; stage 91 min; signoff run --only slack,electrical,routing,drc,lvs,clocks -j 10: setup and hold met in both modes at SS/TT/FF, electrical, drc, lvs, clocks pass, routing 6 corner spacing misses (5 M2, 1 M4) between rerouted and held nets; clock report passes, crossing 36.0/36.3/36.4 ps"

@@ -24,33 +24,33 @@ chains form a group of their own, and 52 cells are left without a unit.
 
 ## Status
 
-Not signed off. The latest judged database is run `eco_p3` (record
-`runs/eco_route_p.rst`): the ECO stage (`make eco`, commit 31b9659 with the
-route script of 49065d8) on the routed database of run `route_p` (record
-`runs/route_p.rst`; the current RTL with the fixed outline, the grid of
-commit 9dfebfa, the reworked tree step and the global-route hooks, run stage
-by stage with the scripts of commit 2e03846). `make signoff-checks` on it
-ran the sign-off command (`-j 10 --record`, figures in `runs/signoff.csv`)
-beside the hand-off views and every own check. The sign-off command ended in
-SIGNOFF FAIL with 26 checks passed. Two items failed:
+Not signed off. The latest database is run `eco_p4` (record
+`runs/eco_route_p.rst`): the ECO stage (`make eco`, commit 8410047) on the
+routed database of run `route_p` (record `runs/route_p.rst`; the current
+RTL with the fixed outline, the grid of commit 9dfebfa, the reworked tree
+step and the global-route hooks, run stage by stage with the scripts of
+commit 2e03846). A partial run of the sign-off command on it (`--only
+slack,electrical,routing,drc,lvs,clocks`, SIGNOFF PARTIAL) found setup and
+hold met in both modes at SS, TT and FF (+3.5 ps setup at SS, +2.7 ps hold
+at FF) and slew within its limit. Routing failed on six corner spacing misses (five on M2,
+one on M4), each between a net that the ECO stage routed again and a net
+that it held; DRC, LVS, electrical and clocks passed. The clock report on it
+passes (crossing pairs 36.0 ps at SS against 40, insertion 334.1 / 355.5 /
+352.0 ps at SS, skew at most 52.8 ps).
 
-* hold: -3.0 ps at FF on 7 endpoints and -0.6 ps at TT on one, in both
-  modes, all on registers whose clock the ECO's crossing session moved;
-* routing: one corner spacing miss on M2 between a net that the ECO
-  routed and a net that it held.
-
-Every own check passed on `eco_p3`: the clock report (insertion 333.5 /
-355.5 / 352.0 ps at SS, skew at most 52.8 ps, crossing pairs 36.1 ps at SS
-against 40), the hand-off views with their boundary comparison, the SLVT
-share, the floorplan and scan targets, and the phase, scan shift and
-four-state simulations. On `route_p` the ECO stage closed setup (-1.5 to
-+3.5 ps), shift hold (-10.4 to +4.6 ps), slew at FF (328.1 to 271.2 ps) and
-the crossing pairs (49.6 to 36.1 ps).
-
-Commit 8410047 holds the endpoints on moved clocks to a 13 ps margin in
-the ECO's hold and shift sessions, for eco_p3's hold misses. Its run
-`eco_p4` placed 104 hold buffers against 35 but had not finished its route
-at this landing, so the fix has not been judged by the sign-off command.
+The last whole sign-off ran on run `eco_p3` (commit 31b9659 with the route
+script of 49065d8), through `make signoff-checks`, which ran the command
+(`-j 10 --record`, figures in `runs/signoff.csv`) beside the hand-off views
+and every own check. It ended in SIGNOFF FAIL with 26 checks passed. Hold
+failed by -3.0 ps at FF on 7 endpoints, all on registers whose clock the
+ECO's crossing session had moved; `eco_p4` holds those endpoints to a wider
+margin and closes it. Routing failed on the corner spacing miss below.
+Every own check passed on `eco_p3`: the clock report, the hand-off views
+with their boundary comparison, the SLVT share, the floorplan and scan
+targets, and the phase, scan shift and four-state simulations. From
+`route_p` to `eco_p4` the ECO stage closed setup (-1.5 to +3.5 ps), hold
+(-2.5 to +2.7 ps in func, -10.4 to +12.0 ps in shift at SS), slew at FF
+(328.1 ps to within the limit) and the crossing pairs (49.6 to 36.0 ps).
 
 `make signoff` from a clean checkout has been run once, on commit 4c6404e
 (run `release_1`, record `runs/release_1.rst`, 4 h 51 min), and not since:
@@ -112,7 +112,7 @@ Closed:
   SS); slew within 320 ps (271.2 ps at FF); SLVT share within 35%;
   floorplan and scan targets; scan shift through all 16 chains.
 * The sign-off command on `eco_p3` passes every check but slack (hold,
-  below) and routing (one corner spacing miss, below).
+  met in `eco_p4`) and routing (corner spacing, below).
 * Phase, four-state and scan shift simulations, the floorplan and scan
   target check, the clock report and the SLVT share check, each seen to fail
   on a bad input.
@@ -127,12 +127,7 @@ Closed:
 
 Open (each sign-off item stands in `signoff/pending` with its figure):
 
-* Hold in both modes on `eco_p3`: -3.0 ps at FF on 7 endpoints and -0.6 ps
-  at TT on one (`u_clocks.release_count[2]` D and the SI pins of six
-  `u_capture` and `u_swap` registers). Each is a register whose clock net
-  the ECO's crossing session changed; those nets had no parasitics in the
-  hold session, which therefore read their hold as met.
-* Routing on `eco_p3`: one corner spacing miss on M2 between `_017206_`,
+* Routing: six corner spacing misses in `eco_p4` (five on M2, one on M4), one in `eco_p3`. In `eco_p3` it lies between `_017206_`,
   which the ECO routed again, and `_029592_`, which it held as fixed
   wiring. The router does not hold a new wire to the corner spacing rule
   against held wiring, and the stage has no check that finds it before
@@ -145,8 +140,12 @@ Open (each sign-off item stands in `signoff/pending` with its figure):
   where the placer puts the multiplier cones, not from their logic.
 * The block is 90,683 cells in `eco_p3` against the plan's 50,000.
 * The ECO stage's later sessions see the nets changed by earlier sessions
-  without parasitics; besides the hold misses above, this made the FF
-  shift session add two delay buffers that hold does not need.
+  without parasitics. This caused `eco_p3`'s hold misses on moved clocks,
+  which `eco_p4` answers with a 10 ps wider margin rather than with the
+  parasitics, and made the FF shift session add two delay buffers that
+  hold does not need.
+* `eco_p4` was judged by a partial sign-off run and the clock report only;
+  the other checks ran on `eco_p3`.
 * Release 1.0 (a clean-checkout `make signoff` with the views and
   `signoff run --release`) has not been run.
 
@@ -192,16 +191,16 @@ the `muted` run (`SEARCH_PEAK` with branch A silent) catches
 | clk_half WNS at placement | at least -83 ps | +10.0 ps (RTL 64931db); -35.4 ps on the current RTL | `place_k`; `place_p` (2d11bcc) |
 | clk_qtr WNS at placement | at least -167 ps | +182.7 ps (RTL 64931db); +339.4 ps on the current RTL | `place_k`; `place_p` (2d11bcc) |
 | SLVT share | at most 35% of cells | 9.5% (`route_p`); passes on `eco_p3` | `route_p`, `eco_p3` |
-| setup, both modes, SS/TT/FF | no violation | met, +3.5 ps at SS (`route_p`: -1.5 ps) | `eco_p3` |
-| hold, both modes, SS/TT/FF | no violation | -3.0 ps at FF (7 endpoints), -0.6 ps at TT (1), in both modes; SS met (`route_p`: -2.5 ps func FF, -10.4 ps shift SS) | `eco_p3` |
+| setup, both modes, SS/TT/FF | no violation | met, +3.5 ps at SS (`route_p`: -1.5 ps) | `eco_p4` (partial sign-off), `eco_p3` |
+| hold, both modes, SS/TT/FF | no violation | met, +2.7 ps at FF (`eco_p3`: -3.0 ps at FF; `route_p`: -2.5 ps func FF, -10.4 ps shift SS) | `eco_p4` (partial sign-off) |
 | insertion delay at SS | 350 / 420 / 420 ps | 333.5 / 355.5 / 352.0 ps (func) | clock report on `eco_p3` (`release_1`: 516.6 / 547.7 / 491.2) |
 | skew within each clock | 80 ps | at most 52.8 ps | clock report on `eco_p3` |
-| crossing latency match | 40 ps | 36.1 ps at SS, 36.3 at TT, 36.4 at FF | clock report on `eco_p3` (`route_p`: 49.6 at SS) |
-| routing | no overflow, no violation | 0 and 0 from the router; sign-off finds 1 corner spacing miss on M2 | `route_p`; `eco_p3` |
+| crossing latency match | 40 ps | 36.0 ps at SS, 36.3 at TT, 36.4 at FF | clock report on `eco_p4` (`eco_p3` 36.1 at SS, `route_p` 49.6) |
+| routing | no overflow, no violation | 0 and 0 from the router; sign-off finds corner spacing misses between rerouted and held nets, 1 in `eco_p3` and 6 in `eco_p4` | `route_p`; `eco_p3`; `eco_p4` |
 | static IR drop at SS | at most 3% per rail | 2.54% VDD, 2.50% VSS | `eco_p3` (`release_1`: 10.18% and 7.90%) |
 | power on the bench workload | figure | 65.7 mW (estimate) | `eco_p3` |
 | DRC, LVS | clean | DRC clean in the judged rules on 68 of 340 windows (112,204 markers in 18 rules that stock blocks break too, not judged), LVS pass | `eco_p3` |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL, 26 checks pass; slack (hold) and routing fail | `eco_p3` |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL, 26 checks pass; slack (hold) and routing fail (`eco_p3`); slack passes on `eco_p4`, routing fails with 6 corner spacing misses | `eco_p3`; `eco_p4` (partial) |
 
 Figures through a macro rest on its typical-only view and are estimates. The
 clock report used the parasitics of the flow's final report.
