@@ -96,10 +96,10 @@ Closed:
   +182.7 ps against -42, -83 and -167 ps (record `runs/place_k.rst`). The
   current RTL misses clk_smp at placement (below).
 * CI (`.ci/run`, `make -j2 ci`) on a clean clone with an empty HOME: exit 0
-  in 692 s (11.5 min) at commit b3bf674 (later commits change only the
-  README), and in 829 s (13.8 min) and 993 s (16.6 min) at commit 2afda1a, at load
-  averages of about 9 and 14 on a shared machine, against the 20-minute aim
-  (1,673 s before, at 336f319). Synthesis sets the time: its technology
+  in 773 s (12.9 min) at commit 3db4c79 (later commits change only records
+  and documents) and in 814 s at 8410047, both beside a detailed route of
+  the ECO stage, against the 20-minute aim (692 s at b3bf674, 1,673 s at
+  336f319). Synthesis sets the time: its technology
   mapping runs on one core for 6 to 11 minutes, and CI runs it in full
   because the floorplan check judges the synthesized netlist.
 * Routed block without overflow or router violation (`route_p`, 1 h 5 min
