@@ -106,9 +106,11 @@ handoff:
 
 # Only SIGNOFF PASS passes here. OPEN, with every miss on the pending list,
 # still leaves the design unsigned. The run writes its figures to
-# runs/signoff.csv.
-SIGNOFF_FLOW ?= $(FLOW_NAME)
+# runs/signoff.csv. The release run adds --release (nothing may be open):
+#   make signoff SIGNOFF_RUN_FLAGS='--record --release'
+SIGNOFF_FLOW      ?= $(FLOW_NAME)
+SIGNOFF_RUN_FLAGS ?= --record
 
 signoff-run:
-	signoff run signoff/dpd.toml -D flow=$(SIGNOFF_FLOW) -j $(SIGNOFF_CORES) --record | tee $(FLOW_BUILD)/signoff-run.txt
+	signoff run signoff/dpd.toml -D flow=$(SIGNOFF_FLOW) -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) | tee $(FLOW_BUILD)/signoff-run.txt
 	@tail -n 1 $(FLOW_BUILD)/signoff-run.txt | grep -q "^SIGNOFF PASS"
