@@ -9,19 +9,39 @@ set block [ord::get_db_block]
 # them globally again, so that the router can move both sides. On route_p's
 # database the first round left one end-of-line spacing conflict between a
 # new hold buffer net and a held net, which the router could not move.
+# The names come from the router's report of the round before, or, after a
+# round that the router left clean, from ECO_ROUTE_RELEASE: the nets that
+# sign-off's routing check named (flow/eco_rules.py). The router does not
+# hold a new wire to the corner spacing rule against held wiring, so those
+# misses show only there (eco_p3, eco_p4); once both nets are the router's
+# own, it checks the rule between them.
 if {$round > 1} {
-  set report [open $::env(REPORTS_DIR)/6_0_eco_route_drc_[expr {$round - 1}].rpt]
   set names {}
-  foreach line [split [read $report] \n] {
-    if {[regexp {^\s*srcs:} $line]} {
-      foreach word [lrange $line 1 end] {
-        if {[string match net:* $word]} {
-          dict set names [string range $word 4 end] 1
+  if {[info exists ::env(ECO_ROUTE_RELEASE)] && $::env(ECO_ROUTE_RELEASE) ne ""} {
+    set report [open $::env(ECO_ROUTE_RELEASE)]
+    foreach line [split [read $report] \n] {
+      if {[string trim $line] ne ""} {
+        dict set names [string trim $line] 1
+      }
+    }
+    close $report
+    puts "eco: round $round: nets from $::env(ECO_ROUTE_RELEASE)"
+  } else {
+    set report [open $::env(REPORTS_DIR)/6_0_eco_route_drc_[expr {$round - 1}].rpt]
+    foreach line [split [read $report] \n] {
+      if {[regexp {^\s*srcs:} $line]} {
+        foreach word [lrange $line 1 end] {
+          if {[string match net:* $word]} {
+            dict set names [string range $word 4 end] 1
+          }
         }
       }
     }
+    close $report
   }
-  close $report
+  # A round that starts from a filled database takes the filler cells out
+  # first; they go back after the route.
+  log_cmd remove_fillers
   set released {}
   foreach name [dict keys $names] {
     set net [$block findNet $name]

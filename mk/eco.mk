@@ -18,13 +18,13 @@ ECO_CLOCK_SETUP_ROOM ?= 40
 ECO_SLEW_LIMIT   ?= 320
 ECO_SLEW_MARGIN  ?= 5
 ECO_ROUTE_ITER   ?= 20
-ECO_ROUTE_ROUNDS ?= 3
+ECO_ROUTE_ROUNDS ?= 5
 
 ECO_BUILD   = $(FLOW_ROOT)/build/$(ECO_NAME)
 ECO_RESULTS = $(ECO_BUILD)/results/asap7/dpd/base
 ECO_SIGNOFF = $(FLOW_ROOT)/build/$(ECO_NAME)-source
 ECO_INPUTS  = $(addprefix $(FLOW_ROOT)/,mk/eco.mk flow/eco_common.tcl flow/eco_clock.tcl flow/eco_setup.tcl flow/eco_hold.tcl \
-              flow/eco_shift.tcl flow/eco_route.tcl flow/eco_patch.py constraints/dpd_func.sdc \
+              flow/eco_shift.tcl flow/eco_route.tcl flow/eco_rules.py flow/eco_patch.py constraints/dpd_func.sdc \
               constraints/dpd_shift.sdc signoff/dpd.toml)
 ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_CLOCK_MARGIN) $(ECO_SETUP_KEEP) $(ECO_HOLD_BUFFER) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) \
                $(ECO_ROUTE_ITER) $(ECO_ROUTE_ROUNDS) $(ECO_CLOCK_TARGET) $(ECO_CLOCK_BUFFER) $(ECO_CLOCK_ROUNDS) \
@@ -33,7 +33,7 @@ ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_CLOCK_MARGIN) $
 # Each session runs under /usr/bin/time -v, whose report goes beside the log.
 eco_timed = /usr/bin/time -v -o $(FLOW_LOGS)/$(1).time
 
-.PHONY: eco eco-run eco-stage
+.PHONY: eco eco-run eco-stage eco-rules
 
 # Chained to the stamp of the finish stage, as the flow's own stages are,
 # and stamped in the source folder.
@@ -62,10 +62,31 @@ eco-run:
 	$(MAKE) --no-print-directory eco-stage FLOW_NAME=$(ECO_NAME) FLOW_CORES=$(ECO_CORES) \
 	  ECO_SOURCE=$(FLOW_RESULTS) ECO_SIGNOFF_DIR=$(ECO_SIGNOFF)
 
+# SIGN-OFF'S ROUTING CHECK BETWEEN ROUNDS
+# The router holds the nets it does not route again as fixed wiring and
+# does not check corner spacing against it (eco_p3: 1 miss, eco_p4: 6).
+# A round that the router leaves clean is judged by sign-off's routing
+# check, on its filled database in a folder of its own; the nets of each
+# miss it names, both sides, are routed again in the next round.
+# flow/eco_rules.py reads its report: exit status 3 means misses that a
+# round can address, anything but 0 or 3 stops the stage.
+ECO_RULES_FLOW = $(FLOW_NAME)-rules
+eco-rules:
+	rm -rf $(FLOW_ROOT)/build/$(ECO_RULES_FLOW) && mkdir -p $(FLOW_ROOT)/build/$(ECO_RULES_FLOW)/results/asap7/dpd/base
+	ln -s $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_ROOT)/build/$(ECO_RULES_FLOW)/results/asap7/dpd/base/6_final.odb
+	ln -s $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_ROOT)/build/$(ECO_RULES_FLOW)/results/asap7/dpd/base/1_2_yosys.v
+	cd $(FLOW_ROOT) && signoff run signoff/dpd.toml --only routing -D flow=$(ECO_RULES_FLOW) \
+	  --out build/$(ECO_RULES_FLOW)-$(ECO_RULES_ROUND) -j $(FLOW_CORES) > $(FLOW_LOGS)/6_0_eco_rules_$(ECO_RULES_ROUND).log 2>&1 || true
+	tail -n 2 $(FLOW_LOGS)/6_0_eco_rules_$(ECO_RULES_ROUND).log
+	cp $(FLOW_ROOT)/build/$(ECO_RULES_FLOW)-$(ECO_RULES_ROUND)/routing/violations.txt \
+	  $(FLOW_REPORTS)/6_0_eco_rules_$(ECO_RULES_ROUND)_violations.txt 2>/dev/null || true
+
 # Sessions: crossing latencies at SS, slow nets and setup at SS, hold at FF, shift-mode hold at
 # SS and then FF, the route of the changed nets in rounds, then the stock
 # final report (6_final.odb, .def, .v, .spef) and GDS. A route round that
-# leaves violations hands its database and its violations to the next.
+# leaves violations hands its database and its violations to the next; a
+# round left clean hands its filled database and the nets of sign-off's
+# routing misses to the next.
 eco-stage:
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/
@@ -89,14 +110,27 @@ eco-stage:
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CLOCK_MARGIN=$(ECO_HOLD_CLOCK_MARGIN) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
 	  $(call eco_timed,6_0_eco_shift_FF) \
 	  $(ORFS) CORNERS=fast run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift_FF
-	@input=$(FLOW_RESULTS)/6_0_eco_shift_FF.odb; round=1; \
-	while [ ! -s $(FLOW_RESULTS)/6_1_fill.odb ]; do \
+	@input=$(FLOW_RESULTS)/6_0_eco_shift_FF.odb; round=1; release=; \
+	while :; do \
 	  [ $$round -le $(ECO_ROUTE_ROUNDS) ] || { echo "eco: no clean route in $(ECO_ROUTE_ROUNDS) rounds"; exit 1; }; \
+	  rm -f $(FLOW_RESULTS)/6_1_fill.odb; \
 	  echo "eco: route round $$round from $$input"; \
 	  ECO_ROUTE_INPUT=$$input ECO_ROUTE_ROUND=$$round ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_ITER=$(ECO_ROUTE_ITER) \
-	    $(call eco_timed,6_0_eco_route_$$round) \
+	    ECO_ROUTE_RELEASE=$$release $(call eco_timed,6_0_eco_route_$$round) \
 	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$round || exit 1; \
-	  input=$(FLOW_RESULTS)/6_0_eco_route.odb; round=$$((round + 1)); \
+	  if [ ! -s $(FLOW_RESULTS)/6_1_fill.odb ]; then \
+	    input=$(FLOW_RESULTS)/6_0_eco_route.odb; release=; round=$$((round + 1)); continue; \
+	  fi; \
+	  $(MAKE) --no-print-directory eco-rules ECO_RULES_ROUND=$$round || exit 1; \
+	  python3 $(FLOW_ROOT)/flow/eco_rules.py $(FLOW_ROOT)/build/$(ECO_RULES_FLOW)-$$round \
+	    $(FLOW_REPORTS)/6_0_eco_rules_$$round.txt; status=$$?; \
+	  [ $$status -eq 0 ] && break; \
+	  [ $$status -eq 3 ] || exit 1; \
+	  if [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then \
+	    echo "eco: sign-off's routing check still names rule misses after round $$round; sign-off judges them"; break; \
+	  fi; \
+	  input=$(FLOW_RESULTS)/6_0_eco_rules_$$round.odb; release=$(FLOW_REPORTS)/6_0_eco_rules_$$round.txt; \
+	  cp $(FLOW_RESULTS)/6_1_fill.odb $$input; round=$$((round + 1)); \
 	done
 	$(call eco_timed,6_0_eco_finish) $(ORFS) do-6_report do-gds
 	python3 $(FLOW_ROOT)/flow/eco_patch.py $(ECO_SOURCE)/6_final.def $(FLOW_RESULTS)/6_final.def \
