@@ -1,5 +1,5 @@
-ECO stage on route_p (eco_p2, eco_p3)
-=====================================
+ECO stage on route_p (eco_p2 to eco_p5)
+=======================================
 
 Run ``route_p`` (record *Routed run of the closure fixes*) left five
 classes open at sign-off: setup at SS (-1.5 ps), hold at FF in func
@@ -196,18 +196,76 @@ The log line of the hold session counts both kinds of endpoint as under
 3 ps; commit 34ff454 moves the choice into one procedure and counts them
 apart, with the same endpoints chosen.
 
+Sign-off's routing check between rounds (eco_p5)
+------------------------------------------------
+
+Every corner spacing miss of eco_p3 and eco_p4 lies between a net that the
+stage routed again and a net that it held as fixed wiring, and every
+rerouted side was on the route listing of its round. The router checks that
+rule between its own nets, and not against held wiring. A round that the
+router leaves clean is therefore now judged by sign-off's routing check
+(``signoff run --only routing`` on the round's filled database, in a flow
+folder of its own), and the nets of each miss it names, both sides, are
+released in the next round exactly as the router's own violations are.
+``flow/eco_rules.py`` reads the check's report. It exits 3 when the check
+failed on rule misses alone and writes their nets, 0 when the check found
+no miss, and 1 for anything else (a check that did not run, an open, a
+short, a line of the violations file that does not parse), which stops the
+stage. Given a copy of eco_p4's report with an open marked failed, it exits
+1, and with an unparsed line added to the violations file, it exits 1 on
+that line. A round starting from a filled database takes the filler cells
+out first. The stage now allows five rounds, and after the last it goes on
+to the final report and leaves any remaining miss to sign-off.
+
+Run eco_p5 tried this on eco_p4's filled database, with the six misses of
+eco_p4's partial sign-off run as the first check's result (commit 4583cf5,
+4 threads)::
+
+    eco: round 2: 12 nets of the last violations released: _001179_ _001180_ _002171_ _068623_ _003445_ _003446_ _017206_ _029592_ _073614_ net10139 _008194_ _016757_
+    eco: round 2: 112 nets to route, 91261 nets held
+    eco: round 2: 0 violations after detailed route
+    eco_patch: 91234 nets before, 91373 after: 170 rerouted, 139 added, 0 removed, 0 rerouted outside the patch
+
+The round took 5 min 19 s (7.1 GB). Sign-off's routing check on its
+filled database (648 s on 4 threads) found no miss, and the stage went on
+to the final report and GDS. The 100 nets routed beside the 12 released
+ones are nets that the incremental global route took the wires off with
+them, as in eco_p3 and eco_p4. A partial sign-off run on the result
+(``--only slack,electrical,routing,drc,lvs,clocks -j 4``, without the
+corner spacing row in the pending list) passed all six checks:
+
+========================= ============== ==============
+figure                    eco_p4         eco_p5
+========================= ============== ==============
+routing                   6 misses       pass
+setup, func SS            +3.5 ps        +3.5 ps
+hold, func FF             +2.7 ps        +2.7 ps
+hold, shift FF            +3.2 ps        +3.2 ps
+DRC                       pass           pass (0)
+LVS                       pass           pass
+electrical, clocks        pass           pass
+wire length               469,504 um     469,506 um
+========================= ============== ==============
+
+The corner spacing row leaves the pending list with this change. eco_p5
+ran the new round by hand from eco_p4's files, not through ``make eco``,
+and no clean-checkout ``make signoff`` has run with it.
+
 What was not run or checked
 ---------------------------
 
 * The corner spacing rule between newly routed wires and held wiring is
-  checked only by sign-off's routing check, after the stage.
+  checked only by sign-off's routing check. From commit 4583cf5 the stage
+  runs that check after each clean round (eco_p5), at about 11 min a
+  check on 4 threads.
 * Changed nets have no parasitics in the later sessions, which made the
   FF shift session add two buffers that hold does not need (above).
 * The eco_p3 and eco_p4 databases were not built by a clean-checkout
   ``make signoff``: the stage ran on route_p's final database, whose stages
   ran one by one.
-* eco_p4 was judged by a partial sign-off run. The checks it left out
-  (among them the bench, mutants, gate-level simulation, IR drop and
-  power) passed on eco_p3, whose logic differs from eco_p4's only by
-  buffers, and were not run on eco_p4. The own checks other than the clock
-  report were not run on eco_p4.
+* eco_p4 and eco_p5 were judged by partial sign-off runs. The checks they
+  left out (among them the bench, mutants, gate-level simulation, IR drop
+  and power) passed on eco_p3, whose logic differs from eco_p4's only by
+  buffers, and were not run on eco_p4 or eco_p5 (whose logic is eco_p4's).
+  The own checks other than the clock report were not run on eco_p4, and
+  none ran on eco_p5.
