@@ -310,8 +310,11 @@ with its figure.
 ========================================== ================================= ======================
 item                                       figure                            run
 ========================================== ================================= ======================
-corner spacing between a net routed by     one miss on M2 (``eco_p3``), five ``eco_p3``, ``eco_p4``
-the ECO stage and a held net               on M2 and one on M4 (``eco_p4``)
+corner spacing between a net routed by     one miss on M2 (``eco_p3``), five ``eco_p3``, ``eco_p4``,
+the ECO stage and a held net               on M2 and one on M4 (``eco_p4``), ``eco_p5``
+                                           none after the round that
+                                           routes them again (``eco_p5``,
+                                           not yet in a whole run)
 ``clk_smp`` at placement, current RTL      -56.3 ps against -42              ``place_p``
 ``pready`` while ``presetn`` is asserted   stays high until the next         RTL of commit 2d11bcc
                                            ``pclk`` edge

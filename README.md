@@ -38,6 +38,15 @@ that it held; DRC, LVS, electrical and clocks passed. The clock report on it
 passes (crossing pairs 36.0 ps at SS against 40, insertion 334.1 / 355.5 /
 352.0 ps at SS, skew at most 52.8 ps).
 
+The ECO stage now runs sign-off's routing check after each route round
+that the router leaves clean and routes the nets of each miss it names,
+both sides, again in the next round (commit 4583cf5). Run `eco_p5` did this
+by hand on `eco_p4`'s filled database: one round routed the 12 nets of the
+six misses clean, and a partial sign-off run on the result (same six
+checks) passed all six, routing included, with setup and hold unchanged
+(record `runs/eco_route_p.rst`). No `make eco` or clean-checkout run has
+used the new round yet.
+
 The last whole sign-off ran on run `eco_p3` (commit 31b9659 with the route
 script of 49065d8), through `make signoff-checks`, which ran the command
 (`-j 10 --record`, figures in `runs/signoff.csv`) beside the hand-off views
@@ -127,11 +136,13 @@ Closed:
 
 Open (each sign-off item stands in `signoff/pending` with its figure):
 
-* Routing: six corner spacing misses in `eco_p4` (five on M2, one on M4), one in `eco_p3`. In `eco_p3` it lies between `_017206_`,
-  which the ECO routed again, and `_029592_`, which it held as fixed
-  wiring. The router does not hold a new wire to the corner spacing rule
-  against held wiring, and the stage has no check that finds it before
-  sign-off (record `runs/eco_route_p.rst`).
+* Routing: six corner spacing misses in `eco_p4` (five on M2, one on M4),
+  one in `eco_p3`, each between a net that the ECO routed again and a net
+  that it held as fixed wiring, against which the router does not check
+  that rule. The route round after sign-off's routing check closed them on
+  `eco_p5` (partial sign-off), and the row left `signoff/pending`. It is
+  open until a whole run of `make signoff` shows it (record
+  `runs/eco_route_p.rst`).
 * `pready` clears only on a `pclk` edge, so when `presetn` falls while it
   is high it stays high until the next edge; the interface description
   tells the master to ignore it in reset.
@@ -196,11 +207,11 @@ the `muted` run (`SEARCH_PEAK` with branch A silent) catches
 | insertion delay at SS | 350 / 420 / 420 ps | 333.5 / 355.5 / 352.0 ps (func) | clock report on `eco_p3` (`release_1`: 516.6 / 547.7 / 491.2) |
 | skew within each clock | 80 ps | at most 52.8 ps | clock report on `eco_p3` |
 | crossing latency match | 40 ps | 36.0 ps at SS, 36.3 at TT, 36.4 at FF | clock report on `eco_p4` (`eco_p3` 36.1 at SS, `route_p` 49.6) |
-| routing | no overflow, no violation | 0 and 0 from the router; sign-off finds corner spacing misses between rerouted and held nets, 1 in `eco_p3` and 6 in `eco_p4` | `route_p`; `eco_p3`; `eco_p4` |
+| routing | no overflow, no violation | 0 and 0 from the router; sign-off finds corner spacing misses between rerouted and held nets, 1 in `eco_p3` and 6 in `eco_p4`; none in `eco_p5` | `route_p`; `eco_p3`; `eco_p4`; `eco_p5` (partial) |
 | static IR drop at SS | at most 3% per rail | 2.54% VDD, 2.50% VSS | `eco_p3` (`release_1`: 10.18% and 7.90%) |
 | power on the bench workload | figure | 65.7 mW (estimate) | `eco_p3` |
 | DRC, LVS | clean | DRC clean in the judged rules on 68 of 340 windows (112,204 markers in 18 rules that stock blocks break too, not judged), LVS pass | `eco_p3` |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL, 26 checks pass; slack (hold) and routing fail (`eco_p3`); slack passes on `eco_p4`, routing fails with 6 corner spacing misses | `eco_p3`; `eco_p4` (partial) |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL, 26 checks pass; slack (hold) and routing fail (`eco_p3`); slack passes on `eco_p4`, routing fails with 6 corner spacing misses; slack, electrical, routing, DRC, LVS and clocks pass on `eco_p5` | `eco_p3`; `eco_p4` (partial); `eco_p5` (partial) |
 
 Figures through a macro rest on its typical-only view and are estimates. The
 clock report used the parasitics of the flow's final report.
@@ -264,8 +275,8 @@ Only SIGNOFF PASS from `signoff run signoff/dpd.toml` is signed off.
 | `make synth`, `make place` | flow through synthesis or detailed placement into `build/flow/` |
 | `make ci-flow`, `make early` | flow through global placement with its checks, and `signoff run --early` on it |
 | `make cts`, `make global-route`, `make route`, `make finish` | the later flow stages, through GDS |
-| `make eco FLOW_NAME=NAME` | ECO stage on a routed flow folder, into `build/NAME-eco`, one corner a session with sign-off's SPEF: crossing latencies, slow nets and setup at SS, hold at FF, shift-mode hold at SS and FF, then a detailed route of the changed nets only, in up to three rounds; it stops if the last round leaves a violation (records `runs/eco_stage.rst`, `runs/eco_route_p.rst`, `runs/clock_crossing.rst`) |
+| `make eco FLOW_NAME=NAME` | ECO stage on a routed flow folder, into `build/NAME-eco`, one corner a session with sign-off's SPEF: crossing latencies, slow nets and setup at SS, hold at FF, shift-mode hold at SS and FF, then a detailed route of the changed nets only, in up to five rounds, each round the router leaves clean judged by sign-off's routing check and the nets of its misses routed again in the next; it stops if the last round leaves a router violation (records `runs/eco_stage.rst`, `runs/eco_route_p.rst`, `runs/clock_crossing.rst`) |
 | `make clock-report`, `make slvt-share` | clock report and SLVT share on a layout, each with a `-selftest` target |
 | `make views FLOW_NAME=NAME` | hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for both modes, pin order) into `build/NAME/views/`; `make views-check` reads each with its consumer tool (record `runs/handoff_views.rst`) |
 | `make picture FLOW_NAME=NAME` | the layout picture (macros named, cells shaded by unit) |
-| `make signoff` | rebuilds the layout, runs the ECO stage, then `make signoff-checks`: the hand-off views of the ECO database with their reading and boundary comparison, the sign-off command on it (`-j 10 --record`, which writes `runs/signoff.csv`) and every own check, side by side, ending with their verdicts |
+| `make signoff` | rebuilds the layout, runs the ECO stage, then `make signoff-checks`: the hand-off views of the ECO database with their reading and boundary comparison, the sign-off command on it (`-j 10 --record`, which writes `runs/signoff.csv`; `SIGNOFF_RUN_FLAGS='--record --release'` for a release) and every own check, side by side, ending with their verdicts |
