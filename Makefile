@@ -41,7 +41,7 @@ test:
 # floorplan check defines it (54.3%, against 54.4% after repair, on the RTL
 # of commit 336f319). Synthesis reads neither setting, so CI places the
 # flow's own netlist.
-CI_FLOW = FLOW_NAME=ci FLOW_OVERRIDES='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 CORNERS= SETUP_SLACK_MARGIN=-10000'
+CI_FLOW = FLOW_NAME=ci FLOW_OVERRIDES='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 CORNERS= FLOORPLAN_SETUP_MARGIN=-10000'
 
 # With make -j2 (as .ci/run calls it) the layout part and the simulations
 # run side by side. The layout part is the longer, so it starts first. The

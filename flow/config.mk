@@ -42,6 +42,13 @@ export DIE_AREA  = 0 0 196.569 164.468
 export CORE_AREA = 2.052 2.160 194.562 162.270
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# The floorplan step repairs setup with no wires. On route_p's synthesis it
+# stopped at +0.3 ps, and detailed placement then read -56.3 ps on clk_smp,
+# a 20-stage MAJ carry chain of branch B's cross term whose first seven
+# cells had stayed at RVT. The floorplan hook gives that repair a margin of
+# about that loss.
+export FLOORPLAN_SETUP_MARGIN = 60
 export FOOTPRINT_TCL        = $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/halos.tcl

@@ -40,8 +40,9 @@ foreach inst [$block getInsts] {
 
 utl::info FLW 900 "Scan flops swapped in: $swapped"
 
-# DONT-USE LIST
+# FLOORPLAN SETUP REPAIR
 # The stock floorplan step repairs setup after this hook without reading
 # DONT_USE_CELLS, and put ten NAND2x1p5 cells into route_p that way. The
-# list is set here, ahead of that repair.
+# list is set here, ahead of that repair, and so is its margin.
 set_dont_use $::env(DONT_USE_CELLS)
+set ::env(SETUP_SLACK_MARGIN) $::env(FLOORPLAN_SETUP_MARGIN)
