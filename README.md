@@ -147,8 +147,11 @@ Open (each sign-off item stands in `signoff/pending` with its figure):
   is high it stays high until the next edge; the interface description
   tells the master to ignore it in reset.
 * Placement of the current RTL (`place_p`, record `runs/place_p.rst`):
-  clk_smp -56.3 ps against -42 on branch B's cross-term multiplier, from
-  where the placer puts the multiplier cones, not from their logic.
+  clk_smp -56.3 ps against -42 on branch B's cross-term multiplier, whose
+  carry chain keeps RVT stages from the floorplan step's setup repair.
+  With a 60 ps margin on that repair (commit e6f09b5) the trial
+  `place_m60` placed at clk_smp -20.8 ps and clk_half +26.2 ps (record
+  `runs/place_margin.rst`). No routed run carries the margin yet.
 * The block is 90,683 cells in `eco_p3` against the plan's 50,000.
 * The ECO stage's later sessions see the nets changed by earlier sessions
   without parasitics. This caused `eco_p3`'s hold misses on moved clocks,
@@ -198,9 +201,9 @@ the `muted` run (`SEARCH_PEAK` with branch A silent) catches
 | no unknown control output after reset | pass | pass | `make xcheck` |
 | starting utilization | 54% | 54.3%, outline fixed at 196.569 by 164.468 um (32,329.3 um², limit 32,400) | `place_e8_split`, commit 5e913b3; `route_p` |
 | placed cells | about 50,000 | 87,320 placed, 90,620 routed, 90,683 after the ECO stage | `place_p`, `route_p`, `eco_p3` |
-| clk_smp WNS at placement | at least -42 ps | -37.6 ps (RTL 64931db); -56.3 ps on the current RTL | `place_k`; `place_p` (2d11bcc) |
-| clk_half WNS at placement | at least -83 ps | +10.0 ps (RTL 64931db); -35.4 ps on the current RTL | `place_k`; `place_p` (2d11bcc) |
-| clk_qtr WNS at placement | at least -167 ps | +182.7 ps (RTL 64931db); +339.4 ps on the current RTL | `place_k`; `place_p` (2d11bcc) |
+| clk_smp WNS at placement | at least -42 ps | -37.6 ps (RTL 64931db); -56.3 ps on the current RTL; -20.8 ps with the floorplan margin | `place_k`; `place_p` (2d11bcc); `place_m60` |
+| clk_half WNS at placement | at least -83 ps | +10.0 ps (RTL 64931db); -35.4 ps on the current RTL; +26.2 ps with the floorplan margin | `place_k`; `place_p` (2d11bcc); `place_m60` |
+| clk_qtr WNS at placement | at least -167 ps | +182.7 ps (RTL 64931db); +339.4 ps on the current RTL; +316.9 ps with the floorplan margin | `place_k`; `place_p` (2d11bcc); `place_m60` |
 | SLVT share | at most 35% of cells | 9.5% (`route_p`); passes on `eco_p3` | `route_p`, `eco_p3` |
 | setup, both modes, SS/TT/FF | no violation | met, +3.5 ps at SS (`route_p`: -1.5 ps) | `eco_p4` (partial sign-off), `eco_p3` |
 | hold, both modes, SS/TT/FF | no violation | met, +2.7 ps at FF (`eco_p3`: -3.0 ps at FF; `route_p`: -2.5 ps func FF, -10.4 ps shift SS) | `eco_p4` (partial sign-off) |
