@@ -305,11 +305,27 @@ estimate_parasitics -placement
 # clk_smp pin. The port's driver alone gave 0.76 ns of slew at the mux (run
 # route_d), and one strong driver at the pin still 0.85 ns in a trial on that
 # run's tree database, so three repeaters split the wire in four.
+# The repeaters go on the mux input that the pclk port net reaches, found by
+# its net: the mux takes pclk on A1 and its static select on A2, and
+# through commit 60cae7b this hook named A2, so the repeaters split the
+# select net and pclk ran about 276 um from its root buffer at the pin to
+# A1 (335.7 ps of slew at SS on the global routes of run release_3, 32.5 ps
+# with the repeaters on A1 in the trial grt_pclk).
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set pclk_net [[$block findBTerm pclk] getNet]
 set pclk_box [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
 set apb_mux [$block findInst u_clocks.u_apb_mux.u_mux]
 lassign [$apb_mux getLocation] mux_x mux_y
-set load_iterm [$apb_mux findITerm A2]
+set load_iterm ""
+foreach iterm [$apb_mux getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq [$pclk_net getName]} {
+    set load_iterm $iterm
+  }
+}
+if {$load_iterm eq ""} {
+  error "post_cts: no input of u_clocks.u_apb_mux.u_mux is on the pclk port net [$pclk_net getName]"
+}
+puts "post_cts: pclk repeaters on u_clocks.u_apb_mux.u_mux/[[$load_iterm getMTerm] getName]"
 foreach fraction {0.75 0.5 0.25} {
   set x [expr {([$pclk_box xMin] + $fraction * ($mux_x - [$pclk_box xMin])) / $dbu}]
   set y [expr {([$pclk_box yMax] + $fraction * ($mux_y - [$pclk_box yMax])) / $dbu}]
