@@ -27,3 +27,4 @@ eco_p3,ECO stage on route_p; whole sign-off and own checks,90683,12315,+3.5,,-3.
 eco_p4,ECO stage on route_p; partial sign-off,,,+3.5,,+2.7,,6,"make eco FLOW_NAME=flow-p ECO_NAME=flow-p-eco4 ECO_CORES=4, commit 8410047: endpoints on clock nets changed by the clock session held to 13 ps in the hold and shift sessions; 104 hold buffers at FF (79 on moved clocks), 8 and 9 shift hold buffers; route round 1 (395 nets, 54 min, 18.6 GB) left 12 violations, round 2 (124 nets) 0; stage 91 min; signoff run --only slack,electrical,routing,drc,lvs,clocks -j 10: setup and hold met in both modes at SS/TT/FF, electrical, drc, lvs, clocks pass, routing 6 corner spacing misses (5 M2, 1 M4) between rerouted and held nets; clock report passes, crossing 36.0/36.3/36.4 ps"
 eco_p5,route round after sign-off's routing check on eco_p4; partial sign-off,,,+3.5,,+2.7,,0,"commit 4583cf5 run by hand from eco_p4's filled database, 4 threads: the 12 nets of eco_p4's 6 corner spacing misses released, 112 nets routed, 0 router violations, 5 min 19 s, 7.1 GB; sign-off routing check on the round's database found no miss (648 s); signoff run --only slack,electrical,routing,drc,lvs,clocks -j 4: all six pass, setup +3.5 ps at SS, hold +2.7 ps at FF, DRC 0"
 place_m60,detailed placement,86790,11914,-20.8,-94.5,-11.9,,,"floorplan setup repair with a 60 ps margin (FLOORPLAN_SETUP_MARGIN) on the synthesis of the current RTL (2d11bcc), make place FLOW_NAME=fp-m60 FLOW_CORES=2; ideal clocks at SS; clk_smp -20.8 clk_half +26.2 clk_qtr +316.9 pclk +4143.4; floorplan repair ended at +44.5 ps with 736 cells resized (610 Vt); SLVT 9.5%"
+grt_pclk,global route (trial of the pclk repeater fix),,,,,,0,,"commit 0ac48f3's tree hook on release_3's placement (synthesis, floorplan and placement copied from the release clone, their stamps unchanged), make global-route FLOW_CORES=3: the hook put the three pclk repeaters on u_clocks.u_apb_mux.u_mux/A1; slew at A1 on the global routes 32.5 ps at SS and 27.7 ps at FF against release_3's 335.7 and 329.7 (limit 320); cts_setup 0.2 ps after repair as in release_3; no overflow; not routed"
