@@ -5,7 +5,7 @@ ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(wildcard $(ROOT)/mk/*.mk)
 
-.PHONY: test ci ci-tests ci-layout cases cases-check model-test signoff-quick mutants signoff signoff-run \
+.PHONY: test ci ci-tests ci-layout cases cases-check model-test signoff-quick mutants signoff signoff-run signoff-release \
         signoff-checks handoff
 
 # CASE SCRIPTS
@@ -106,11 +106,20 @@ handoff:
 
 # Only SIGNOFF PASS passes here. OPEN, with every miss on the pending list,
 # still leaves the design unsigned. The run writes its figures to
-# runs/signoff.csv. The release run adds --release (nothing may be open):
-#   make signoff SIGNOFF_RUN_FLAGS='--record --release'
+# runs/signoff.csv (--record). The release bars (--release, nothing may be
+# open) compare the run's figures with the committed record, and the
+# command refuses --release beside --record (run release_3), so a release
+# commits the record of its make signoff first and then runs
+# make signoff-release on the same ECO database.
 SIGNOFF_FLOW      ?= $(FLOW_NAME)
 SIGNOFF_RUN_FLAGS ?= --record
 
 signoff-run:
 	signoff run signoff/dpd.toml -D flow=$(SIGNOFF_FLOW) -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) | tee $(FLOW_BUILD)/signoff-run.txt
 	@tail -n 1 $(FLOW_BUILD)/signoff-run.txt | grep -q "^SIGNOFF PASS"
+
+signoff-release:
+	@mkdir -p $(FLOW_BUILD)
+	signoff run signoff/dpd.toml -D flow=$(ECO_NAME) -j $(SIGNOFF_CORES) --release --out build/$(ECO_NAME)-release \
+	  | tee $(FLOW_BUILD)/signoff-release.txt
+	@tail -n 1 $(FLOW_BUILD)/signoff-release.txt | grep -q "^SIGNOFF PASS"

@@ -282,4 +282,5 @@ Only SIGNOFF PASS from `signoff run signoff/dpd.toml` is signed off.
 | `make clock-report`, `make slvt-share` | clock report and SLVT share on a layout, each with a `-selftest` target |
 | `make views FLOW_NAME=NAME` | hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for both modes, pin order) into `build/NAME/views/`; `make views-check` reads each with its consumer tool (record `runs/handoff_views.rst`) |
 | `make picture FLOW_NAME=NAME` | the layout picture (macros named, cells shaded by unit) |
-| `make signoff` | rebuilds the layout, runs the ECO stage, then `make signoff-checks`: the hand-off views of the ECO database with their reading and boundary comparison, the sign-off command on it (`-j 10 --record`, which writes `runs/signoff.csv`; `SIGNOFF_RUN_FLAGS='--record --release'` for a release) and every own check, side by side, ending with their verdicts |
+| `make signoff` | rebuilds the layout, runs the ECO stage, then `make signoff-checks`: the hand-off views of the ECO database with their reading and boundary comparison, the sign-off command on it (`-j 10 --record`, which writes `runs/signoff.csv`) and every own check, side by side, ending with their verdicts |
+| `make signoff-release` | the release bars (`signoff run signoff/dpd.toml --release`) on the ECO database of the flow folder, into `build/NAME-eco-release`; they compare the figures with the committed `runs/signoff.csv`, so the record of that database is committed first (the command refuses `--release` beside `--record`) |
