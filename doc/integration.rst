@@ -2,7 +2,7 @@ Predistorter integration notes
 ==============================
 
 The predistorter is one flat hard block, ``dpd``, with eight SRAM macros
-and 90,683 standard cells in run ``eco_p3``. It takes the transmit samples
+and 90,252 standard cells in run ``release_3``. It takes the transmit samples
 on its west edge, drives the DAC and takes the feedback samples on its east
 edge, and has the APB and test ports on its south edge. The sample clock
 ``clk_smp`` enters on the east edge and the APB clock ``pclk`` on the south
@@ -21,6 +21,13 @@ as ``release_1`` (commit 4c6404e). The block is not signed off, and the
 timing figures will change with the next routed run. The hand-off views
 were built from ``eco_p3``'s database and read by their consumer tools
 (section *Open items*).
+
+The latest routed run is ``release_3``, a ``make signoff`` from a clean
+checkout of commit 60cae7b (ECO stage included). It is not signed off
+either (section *Open items*). Of its figures, this document gives the
+cell count, the whole-tree clock insertion table under *Clocks* and the
+open items; every other figure is still ``eco_p3``'s or the run's that the
+text names. Its views were built and read as well.
 
 Outline
 -------
@@ -100,29 +107,32 @@ mode only. At SS the ``clk_smp`` mean is 162.6 ps earlier than in
 ``release_1`` (447.4 ps), so neighbour trees matched to ``release_1`` must
 be matched again.
 
-The clock report of ``eco_p3`` gives the whole trees, from the
+The clock report of ``release_3`` gives the whole trees, from the
 ``clk_smp`` pin to the earliest and the latest register or macro clock pin.
 It takes the late arrival, with the 5% derate, on the parasitics of the
-flow's final report, and comes out above the sign-off command's figures
-(one APB port register is at 410.0 ps in the report and at 385.1 ps in
+flow's final report (in ``eco_p3`` it came out above the sign-off command's
+figures: one APB port register at 410.0 ps in the report and at 385.1 ps in
 sign-off, at SS). Insertion counts from the ``clk_smp`` pin, so a divided
 clock's includes its divider.
 
 ============ ====== ================ ================ ================
 clock        limit  SS (ps)          TT (ps)          FF (ps)
 ============ ====== ================ ================ ================
-``clk_smp``  350    281.5 to 333.5   215.0 to 260.8   179.5 to 224.2
-``clk_half`` 420    303.8 to 355.5   231.3 to 279.2   192.3 to 238.2
-``clk_qtr``  420    299.2 to 352.0   234.1 to 280.0   199.2 to 241.8
-``pclk``     none   410.0 to 420.3   323.4 to 332.0   273.7 to 282.2
+``clk_smp``  350    285.8 to 343.6   219.1 to 264.2   183.0 to 223.9
+``clk_half`` 420    306.3 to 358.3   232.9 to 281.7   193.2 to 241.0
+``clk_qtr``  420    305.2 to 357.3   239.9 to 284.1   205.1 to 246.0
+``pclk``     none   453.8 to 472.2   363.9 to 382.1   311.0 to 329.8
 ============ ====== ================ ================ ================
 
 In shift mode the same trees carry ``clk_smp``. Their latest pins at SS are
-at 333.5, 359.5, 319.9 and 312.2 ps, in the order of the table. The
+at 343.6, 363.6, 325.6 and 311.4 ps, in the order of the table. The
 insertion at SS meets the specification's limits, and the skew within each
-clock is at most 52.8 ps (``clk_qtr`` at SS) against 80 ps. ``release_1``
-missed the limits with 516.6, 547.7 and 491.2 ps. The neighbour trees must
-be matched to the run that is handed over.
+clock is at most 57.8 ps (``clk_smp`` at SS) against 80 ps. The ``pclk``
+tree is about 50 ps later than in ``eco_p3`` (410.0 to 420.3 ps at SS)
+because its input at the APB clock mux is slow in ``release_3`` (section
+*Open items*). ``release_1`` missed the limits with 516.6, 547.7 and
+491.2 ps. The neighbour trees must be matched to the run that is handed
+over.
 
 Port budgets
 ------------
@@ -304,34 +314,31 @@ generated.
 Open items
 ----------
 
-Each of these stands in the sign-off pending list or the README's open list
-with its figure.
+Each of these stands in the README's open list with its figure. The
+sign-off pending list is empty.
 
 ========================================== ================================= ======================
 item                                       figure                            run
 ========================================== ================================= ======================
-corner spacing between a net routed by     one miss on M2 (``eco_p3``), five ``eco_p3``, ``eco_p4``,
-the ECO stage and a held net               on M2 and one on M4 (``eco_p4``), ``eco_p5``
-                                           none after the round that
-                                           routes them again (``eco_p5``,
-                                           not yet in a whole run)
-``clk_smp`` at placement, current RTL      -56.3 ps against -42              ``place_p``
+slew at the ``pclk`` input of the APB      320.5 ps against 320 at SS; the   ``release_3``;
+clock mux                                  fix of commit 0ac48f3 gives       ``grt_pclk``
+                                           32.5 ps at global route
+hold on the reset synchronizer's second    -9.2 ps at FF, -6.1 ps at SS      ``release_3``
+stage, moved by the ECO clock session
+clock slew at TT on ``pclk`` tree pins     65.3 ps against 60 (14 pins)      ``release_3``
+model against flat timing, ``scan_in`` to  6.8 ps apart against 5 ps         ``release_3``
+``clk_smp`` hold at SS in func
 ``pready`` while ``presetn`` is asserted   stays high until the next         RTL of commit 2d11bcc
                                            ``pclk`` edge
-cell count                                 90,683 against the plan's 50,000  ``eco_p3``
+cell count                                 90,252 against the plan's 50,000  ``release_3``
 ========================================== ================================= ======================
 
-The hold misses of ``eco_p3`` (-3.0 ps at FF on 7 endpoints, none at a
-port) are met in ``eco_p4``, the same stage with a wider hold margin on the
-registers whose clocks it moved, which a partial sign-off run judged
-(setup and hold in both modes at every corner, slew, routing, DRC, LVS and
-clocks). The clock and port figures of this document are ``eco_p3``'s;
-the clock session of ``eco_p4`` made the same edits as that of ``eco_p3``,
-and the clock report puts the ``clk_smp`` insertion at SS at 334.1 ps
-against 333.5 ps. The
-interface
-description tells the APB master to ignore ``pready`` in reset
-(*Predistorter interface*, section *Resets and transfers*).
+The corner spacing misses between nets that the ECO stage routed again and
+held nets (``eco_p3``, ``eco_p4``) are closed: in ``release_3`` the stage
+routed the nets of each miss that sign-off's routing check named again,
+and the sign-off run's routing check passed. The interface description
+tells the APB master to ignore ``pready`` in reset (*Predistorter
+interface*, section *Resets and transfers*).
 
 For the hand-over itself:
 
@@ -345,7 +352,10 @@ For the hand-over itself:
   each model's port timing with flat timing of the netlist.
 * On ``eco_p3`` the views were built and read by ``make signoff-checks``,
   and every model agreed with flat timing within 5 ps in both modes at SS,
-  TT and FF. The models carry the block's derates, so the top level sets
+  TT and FF. On ``release_3`` they were built and read without an error,
+  and every model agreed within 5 ps but one interface (``scan_in`` to
+  ``clk_smp`` hold at SS in func, 116.2 ps in the model against 109.4 ps
+  flat). The models carry the block's derates, so the top level sets
   the block instance's own derate to 1. In functional mode the models have
   no arcs for scan chains 0 to 9, which run on clocks made inside the
   block; a top level that times those chains uses flat timing (record

@@ -13,8 +13,9 @@ registers are 32-bit APB.
 
 ![routed block](runs/routed.png)
 
-The picture shows run `eco_p3` (the ECO stage on run `route_p`, flow folder
-`flow-p-eco`, RTL 2d11bcc), drawn by `make picture` from its final DEF. Macros are outlined
+The picture shows run `release_3` (a clean-checkout `make signoff` of
+commit 60cae7b, ECO database `flow-eco`), drawn by `make picture` from its
+final DEF. Macros are outlined
 and named, standard cells are shaded by unit, and the signal wires on M5 to
 M7 and the M9 supply straps are drawn faint. Synthesis flattens the design,
 so only registers keep their unit's name. Every other cell takes the unit
@@ -24,47 +25,59 @@ chains form a group of their own, and 52 cells are left without a unit.
 
 ## Status
 
-Not signed off. The latest database is run `eco_p4` (record
-`runs/eco_route_p.rst`): the ECO stage (`make eco`, commit 8410047) on the
-routed database of run `route_p` (record `runs/route_p.rst`; the current
-RTL with the fixed outline, the grid of commit 9dfebfa, the reworked tree
-step and the global-route hooks, run stage by stage with the scripts of
-commit 2e03846). A partial run of the sign-off command on it (`--only
-slack,electrical,routing,drc,lvs,clocks`, SIGNOFF PARTIAL) found setup and
-hold met in both modes at SS, TT and FF (+3.5 ps setup at SS, +2.7 ps hold
-at FF) and slew within its limit. Routing failed on six corner spacing misses (five on M2,
-one on M4), each between a net that the ECO stage routed again and a net
-that it held; DRC, LVS, electrical and clocks passed. The clock report on it
-passes (crossing pairs 36.0 ps at SS against 40, insertion 334.1 / 355.5 /
-352.0 ps at SS, skew at most 52.8 ps).
+Not signed off, and release 1.0 has not been made.
 
-The ECO stage now runs sign-off's routing check after each route round
-that the router leaves clean and routes the nets of each miss it names,
-both sides, again in the next round (commit 4583cf5). Run `eco_p5` did this
-by hand on `eco_p4`'s filled database: one round routed the 12 nets of the
-six misses clean, and a partial sign-off run on the result (same six
-checks) passed all six, routing included, with setup and hold unchanged
-(record `runs/eco_route_p.rst`). No `make eco` or clean-checkout run has
-used the new round yet.
+The release run `release_3` (record `runs/release_3.rst`) ran `make
+signoff` once in a fresh clone of commit 60cae7b with an empty build
+folder: synthesis to GDS, the ECO stage and the checks, 5 h 33 min. The
+flow completed: no overflow, no router violation, and the ECO stage's route
+rounds, each judged by sign-off's routing check, ended with none. The
+sign-off command inside `make signoff` stopped at once with SIGNOFF ERROR,
+because it refuses `--release` beside `--record` (the release bars compare
+the figures with the committed record); commit 8ea0f75 adds `make
+signoff-release` for the release bars. The command was then run on the same
+ECO database in the same clone with `--record` alone (`-j 10`). It ended in
+`SIGNOFF FAIL dpd (not signed off): 24 passed; failed: slack, clocks,
+electrical` after 49 min, and wrote its figures to `runs/signoff.csv`.
+The release bars (`--release`) were not run, as nothing may be open there.
 
-The last whole sign-off ran on run `eco_p3` (commit 31b9659 with the route
-script of 49065d8), through `make signoff-checks`, which ran the command
-(`-j 10 --record`, figures in `runs/signoff.csv`) beside the hand-off views
-and every own check. It ended in SIGNOFF FAIL with 26 checks passed. Hold
-failed by -3.0 ps at FF on 7 endpoints, all on registers whose clock the
-ECO's crossing session had moved; `eco_p4` holds those endpoints to a wider
-margin and closes it. Routing failed on the corner spacing miss below.
-Every own check passed on `eco_p3`: the clock report, the hand-off views
-with their boundary comparison, the SLVT share, the floorplan and scan
-targets, and the phase, scan shift and four-state simulations. From
-`route_p` to `eco_p4` the ECO stage closed setup (-1.5 to +3.5 ps), hold
-(-2.5 to +2.7 ps in func, -10.4 to +12.0 ps in shift at SS), slew at FF
-(328.1 ps to within the limit) and the crossing pairs (49.6 to 36.0 ps).
+The three sign-off misses of `release_3`:
 
-`make signoff` from a clean checkout has been run once, on commit 4c6404e
-(run `release_1`, record `runs/release_1.rst`, 4 h 51 min), and not since:
-release 1.0 has not been made. Figures come from the runs named in each row
-(run table `runs/runs.csv`, records in `runs/`).
+* Electrical, slew: 320.5 ps against 320 at SS, func and shift, on one
+  pin, `u_clocks.u_apb_mux.u_mux/A1`, the `pclk` input of the APB clock
+  mux. The tree hook put its three `pclk` repeaters on the mux's static
+  select input (A2) instead, so `pclk` ran about 276 um unrepeated from its
+  root buffer to the mux. Commit 0ac48f3 finds the input by the `pclk`
+  net; on `release_3`'s placement the trial `grt_pclk` took the pin's slew
+  at global route from 335.7 to 32.5 ps at SS. Not routed yet.
+* Slack, hold: -6.1 ps at SS, -8.0 ps at TT, -9.2 ps at FF, the same in
+  func and shift, on 3 endpoints, all the reset synchronizer's second stage
+  `u_clocks.u_core_sync.sync_reset_n`, which the ECO stage's clock session
+  moved behind a delay buffer (`eco_clock11820`, 27 ps at FF) while its
+  first stage stayed on the leaf. The hold session did not list the
+  endpoint: the later sessions time the clock nets that the clock session
+  changed without their parasitics (STA-1651 on this register in the hold
+  log), a weakness listed since `eco_p3`. Not fixed.
+* Clocks, slew at TT: 65.3 ps against 60 on 14 of 8,888 clock pins, the
+  worst `u_apb.prdata[6]`, on the `pclk` tree. Not traced; the clock
+  report shows the same figure (65.3 ps, reported, not judged).
+
+Every other check of the sign-off command passed, routing and DRC
+included, and so did the clock report (insertion at SS 343.6 / 358.3 /
+357.3 ps against 350 / 420 / 420, skew at most 57.8 ps, crossing pairs
+34.8 ps at SS against 40), the SLVT share (9.7%), the floorplan and scan
+targets, and the phase, scan shift and four-state simulations. The
+hand-off views were built and each was read by its consumer tool, but
+their boundary comparison failed on one interface: at SS in func, the
+model's hold slack from `scan_in` to `clk_smp` registers is 116.2 ps
+against 109.4 ps flat, 6.8 ps apart against the 5 ps allowed. Not traced.
+
+On the way the run confirmed what earlier partial runs had shown: the
+placement target with the floorplan setup margin (clk_smp -20.8 ps, as in
+the trial `place_m60`), and the route round after sign-off's routing check,
+which took 8 misses after round 2 and 1 after round 3 to none after round
+4. Figures come from the runs named in each row (run table
+`runs/runs.csv`, records in `runs/`).
 
 RTL freeze: commit 2f87111. After it, an RTL change needs a reason from a
 report, a review or a failing test. The three last RTL changes before it each
@@ -100,68 +113,65 @@ Closed:
   except the five that `doc/verification.rst` lists as unchecked. Two
   k-induction proofs (`make solver-proof`) show that a search or an
   accumulation always starts with the correlator's stage flags clear.
-* Placement within about 5% of every period at SS on the RTL of commit
-  64931db (`place_k`): clk_smp -37.6 ps, clk_half +10.0 ps, clk_qtr
-  +182.7 ps against -42, -83 and -167 ps (record `runs/place_k.rst`). The
-  current RTL misses clk_smp at placement (below).
+* Placement within 5% of every period at SS on the current RTL with the
+  floorplan setup margin (commit e6f09b5): clk_smp -20.8 ps, clk_half
+  +26.2 ps, clk_qtr +316.9 ps against -42, -83 and -167 ps, in the trial
+  `place_m60` (record `runs/place_margin.rst`) and again in `release_3`.
 * CI (`.ci/run`, `make -j2 ci`) on a clean clone with an empty HOME: exit 0
-  in 773 s (12.9 min) at commit 3db4c79 (later commits change only records
-  and documents) and in 814 s at 8410047, both beside a detailed route of
-  the ECO stage, against the 20-minute aim (692 s at b3bf674, 1,673 s at
+  in 1,084 s at commit 60cae7b, beside synthesis and placement of
+  `release_3`, and in 873 s at e4cd9d3, beside its ECO stage (later commits
+  change only records, documents and the Makefile's release target), against
+  the 20-minute aim (773 s at 3db4c79, 814 s at 8410047 (692 s at b3bf674, 1,673 s at
   336f319). Synthesis sets the time: its technology
   mapping runs on one core for 6 to 11 minutes, and CI runs it in full
   because the floorplan check judges the synthesized netlist.
-* Routed block without overflow or router violation (`route_p`, 1 h 5 min
-  of detailed route on 12 threads, 32.7 GB), and the ECO stage on it with
-  0 router violations after two route rounds (`eco_p3`). On `eco_p3`:
-  insertion delay at SS 333.5 / 355.5 / 352.0 ps against 350 / 420 / 420,
-  skew at most 52.8 ps and crossing pairs at most 36.1 ps against 40
-  (clock report); static IR drop 2.54% on VDD and 2.50% on VSS at SS;
-  clock slew at TT within 60 ps; setup met at every corner (+3.5 ps at
-  SS); slew within 320 ps (271.2 ps at FF); SLVT share within 35%;
-  floorplan and scan targets; scan shift through all 16 chains.
-* The sign-off command on `eco_p3` passes every check but slack (hold,
-  met in `eco_p4`) and routing (corner spacing, below).
+* Routed block without overflow or router violation from a clean checkout
+  (`release_3`: 1 h 28 min of detailed route on 12 threads, 32.4 GB), and
+  the ECO stage on it in four route rounds, the last three judged by
+  sign-off's routing check, which found none after round 4. On `release_3`
+  the sign-off command passed routing, DRC, LVS, IR, setup (slack passes
+  every setup item) and every other check but electrical, hold and clock
+  slew (above), and the clock report passed: insertion at SS 343.6 /
+  358.3 / 357.3 ps against 350 / 420 / 420, skew at most 57.8 ps, crossing
+  pairs 34.8 ps at SS against 40. SLVT share 9.7%; floorplan and scan
+  targets; scan shift through all 16 chains.
 * Phase, four-state and scan shift simulations, the floorplan and scan
   target check, the clock report and the SLVT share check, each seen to fail
   on a bad input.
 * Hand-off views (`make views`): GDS, LEF abstract, Liberty models per
   mode and corner (with a second library of the earliest outputs),
   netlist, SPEF, stand-alone SDC per mode and corner, and the pin order.
-  `make signoff-checks` built them from `eco_p3`'s database and read each
-  with its consumer tool, and every model's port timing agreed with flat
-  timing within 5 ps in both modes at SS, TT and FF (records
-  `runs/handoff_views.rst`, measured there on `route_p`, and
-  `runs/eco_route_p.rst`). Integration notes in `doc/integration.rst`.
+  `make signoff` built them from `release_3`'s ECO database and read each
+  with its consumer tool without an error. The boundary comparison with
+  flat timing held every interface within 5 ps but one (above); on
+  `eco_p3` all were within 5 ps (records `runs/handoff_views.rst`,
+  `runs/eco_route_p.rst`, `runs/release_3.rst`). Integration notes in
+  `doc/integration.rst`.
 
-Open (each sign-off item stands in `signoff/pending` with its figure):
+Open (`signoff/pending` is empty: none of these has yet resisted three
+attempts):
 
-* Routing: six corner spacing misses in `eco_p4` (five on M2, one on M4),
-  one in `eco_p3`, each between a net that the ECO routed again and a net
-  that it held as fixed wiring, against which the router does not check
-  that rule. The route round after sign-off's routing check closed them on
-  `eco_p5` (partial sign-off), and the row left `signoff/pending`. It is
-  open until a whole run of `make signoff` shows it (record
-  `runs/eco_route_p.rst`).
+* Electrical slew on the `pclk` input of the APB clock mux (320.5 ps
+  against 320 in `release_3`); the fix of commit 0ac48f3 has been run
+  through global route only (`grt_pclk`).
+* Hold on the reset synchronizer's second stage (-9.2 ps at FF in
+  `release_3`), a register that the ECO stage's clock session moved. The
+  ECO stage's later sessions see the nets changed by earlier sessions
+  without parasitics; this caused `eco_p3`'s hold misses on moved clocks
+  too, which `eco_p4` answered with a 10 ps wider margin rather than with
+  the parasitics. Timing the changed nets with an estimate before the
+  sign-off parasitics are read (`estimate_parasitics` ahead of `read_spef`
+  in the ECO sessions) has not been tried.
+* Clock slew at TT on 14 `pclk` tree pins (65.3 ps against 60 in
+  `release_3`), not traced.
+* The views' boundary comparison: `scan_in` to `clk_smp` hold at SS in
+  func, 6.8 ps between model and flat timing against 5 ps, not traced.
 * `pready` clears only on a `pclk` edge, so when `presetn` falls while it
   is high it stays high until the next edge; the interface description
   tells the master to ignore it in reset.
-* Placement of the current RTL (`place_p`, record `runs/place_p.rst`):
-  clk_smp -56.3 ps against -42 on branch B's cross-term multiplier, whose
-  carry chain keeps RVT stages from the floorplan step's setup repair.
-  With a 60 ps margin on that repair (commit e6f09b5) the trial
-  `place_m60` placed at clk_smp -20.8 ps and clk_half +26.2 ps (record
-  `runs/place_margin.rst`). No routed run carries the margin yet.
-* The block is 90,683 cells in `eco_p3` against the plan's 50,000.
-* The ECO stage's later sessions see the nets changed by earlier sessions
-  without parasitics. This caused `eco_p3`'s hold misses on moved clocks,
-  which `eco_p4` answers with a 10 ps wider margin rather than with the
-  parasitics, and made the FF shift session add two delay buffers that
-  hold does not need.
-* `eco_p4` was judged by a partial sign-off run and the clock report only;
-  the other checks ran on `eco_p3`.
-* Release 1.0 (a clean-checkout `make signoff` with the views and
-  `signoff run --release`) has not been run.
+* The block is 90,252 cells in `release_3` against the plan's 50,000.
+* Release 1.0: `release_3` ran `make signoff` from a clean checkout, but
+  the sign-off command failed and the release bars were not run.
 
 Surviving mutants (run `sig-n3`, whose mutants check reads "28 of 30 caught (1 others proved equivalent, 1 set aside)"):
 
@@ -194,33 +204,33 @@ the `muted` run (`SEARCH_PEAK` with branch A silent) catches
 |---|---|---|---|
 | transmit in to DAC out, both branches | at most 12 cycles, equal | 10 and 10 | bench, `+test=workload` |
 | window accumulation | at most 22,528 `clk_half` cycles | 10,240 | bench, `+test=workload` |
-| bench on RTL and netlists | 12 runs pass | pass on RTL, synthesized and final netlist | `eco_p3` |
-| coverage | 90% lines and branches | 97.75% and 97.21% | `route_p` (RTL 2d11bcc) |
-| mutants | 85% of 30, 70% of 20 | 93.3% and 100% (two survivors, below) | `route_p` (RTL 2d11bcc) |
+| bench on RTL and netlists | 12 runs pass | pass on RTL, synthesized and final netlist | `release_3` |
+| coverage | 90% lines and branches | 97.75% and 97.21% | `release_3` (RTL 2d11bcc) |
+| mutants | 85% of 30, 70% of 20 | 93.3% and 100% (two survivors, below) | `release_3` (RTL 2d11bcc) |
 | dividers in a fixed phase, swap in each `clk_qtr` phase | pass | pass | `make phase` |
 | no unknown control output after reset | pass | pass | `make xcheck` |
 | starting utilization | 54% | 54.3%, outline fixed at 196.569 by 164.468 um (32,329.3 um², limit 32,400) | `place_e8_split`, commit 5e913b3; `route_p` |
-| placed cells | about 50,000 | 87,320 placed, 90,620 routed, 90,683 after the ECO stage | `place_p`, `route_p`, `eco_p3` |
-| clk_smp WNS at placement | at least -42 ps | -37.6 ps (RTL 64931db); -56.3 ps on the current RTL; -20.8 ps with the floorplan margin | `place_k`; `place_p` (2d11bcc); `place_m60` |
-| clk_half WNS at placement | at least -83 ps | +10.0 ps (RTL 64931db); -35.4 ps on the current RTL; +26.2 ps with the floorplan margin | `place_k`; `place_p` (2d11bcc); `place_m60` |
-| clk_qtr WNS at placement | at least -167 ps | +182.7 ps (RTL 64931db); +339.4 ps on the current RTL; +316.9 ps with the floorplan margin | `place_k`; `place_p` (2d11bcc); `place_m60` |
-| SLVT share | at most 35% of cells | 9.5% (`route_p`); passes on `eco_p3` | `route_p`, `eco_p3` |
-| setup, both modes, SS/TT/FF | no violation | met, +3.5 ps at SS (`route_p`: -1.5 ps) | `eco_p4` (partial sign-off), `eco_p3` |
-| hold, both modes, SS/TT/FF | no violation | met, +2.7 ps at FF (`eco_p3`: -3.0 ps at FF; `route_p`: -2.5 ps func FF, -10.4 ps shift SS) | `eco_p4` (partial sign-off) |
-| insertion delay at SS | 350 / 420 / 420 ps | 333.5 / 355.5 / 352.0 ps (func) | clock report on `eco_p3` (`release_1`: 516.6 / 547.7 / 491.2) |
-| skew within each clock | 80 ps | at most 52.8 ps | clock report on `eco_p3` |
-| crossing latency match | 40 ps | 36.0 ps at SS, 36.3 at TT, 36.4 at FF | clock report on `eco_p4` (`eco_p3` 36.1 at SS, `route_p` 49.6) |
-| routing | no overflow, no violation | 0 and 0 from the router; sign-off finds corner spacing misses between rerouted and held nets, 1 in `eco_p3` and 6 in `eco_p4`; none in `eco_p5` | `route_p`; `eco_p3`; `eco_p4`; `eco_p5` (partial) |
-| static IR drop at SS | at most 3% per rail | 2.54% VDD, 2.50% VSS | `eco_p3` (`release_1`: 10.18% and 7.90%) |
-| power on the bench workload | figure | 65.7 mW (estimate) | `eco_p3` |
-| DRC, LVS | clean | DRC clean in the judged rules on 68 of 340 windows (112,204 markers in 18 rules that stock blocks break too, not judged), LVS pass | `eco_p3` |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL, 26 checks pass; slack (hold) and routing fail (`eco_p3`); slack passes on `eco_p4`, routing fails with 6 corner spacing misses; slack, electrical, routing, DRC, LVS and clocks pass on `eco_p5` | `eco_p3`; `eco_p4` (partial); `eco_p5` (partial) |
+| placed cells | about 50,000 | 86,790 placed, 90,252 after the ECO stage | `release_3` |
+| clk_smp WNS at placement | at least -42 ps | -20.8 ps (`place_p` without the floorplan margin: -56.3 ps) | `release_3`, `place_m60` |
+| clk_half WNS at placement | at least -83 ps | +26.2 ps (`place_p`: -35.4 ps) | `release_3`, `place_m60` |
+| clk_qtr WNS at placement | at least -167 ps | +316.9 ps (`place_p`: +339.4 ps) | `release_3`, `place_m60` |
+| SLVT share | at most 35% of cells | 9.7% (8,780 of 90,252) | `release_3` |
+| setup, both modes, SS/TT/FF | no violation | met, +3.2 ps at SS | `release_3` |
+| hold, both modes, SS/TT/FF | no violation | -9.2 ps at FF, -6.1 ps at SS, on 3 endpoints of the reset synchronizer (`eco_p4`: +2.7 ps at FF) | `release_3` |
+| insertion delay at SS | 350 / 420 / 420 ps | 343.6 / 358.3 / 357.3 ps (func) | clock report on `release_3` (`release_1`: 516.6 / 547.7 / 491.2) |
+| skew within each clock | 80 ps | at most 57.8 ps | clock report on `release_3` |
+| crossing latency match | 40 ps | 34.8 ps at SS, 31.3 at TT, 30.0 at FF | clock report on `release_3` (`route_p` 49.6 at SS before the ECO stage) |
+| routing | no overflow, no violation | 0 and 0 from the router; sign-off's routing check passes (the ECO stage's corner spacing misses of `eco_p3` and `eco_p4` routed again between rounds) | `release_3` |
+| static IR drop at SS | at most 3% per rail | 2.54% on the worst rail | `release_3` (`release_1`: 10.18% and 7.90%) |
+| power on the bench workload | figure | 65.6 mW (estimate, 46.1 mW in the macros) | `release_3` |
+| DRC, LVS | clean | DRC clean in the judged rules on 68 of 340 windows (112,220 markers in 17 rules that stock blocks break too, not judged), LVS pass | `release_3` |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL, 24 checks pass; slack (hold), clocks (slew at TT) and electrical (slew) fail | `release_3` (`--record` run on its ECO database) |
 
 Figures through a macro rest on its typical-only view and are estimates. The
 clock report used the parasitics of the flow's final report.
 
-The DRC figure covers a sample of the block, not all of it. In `eco_p3`,
-as in `route_p` and `release_1`, the sign-off command's drc check held the final GDS to the database over the
+The DRC figure covers a sample of the block, not all of it. In `release_3`,
+as in `eco_p3`, `route_p` and `release_1`, the sign-off command's drc check held the final GDS to the database over the
 whole die (no wire or cell missing) and then ran the flow's KLayout deck for
 ASAP7, 258 rules, on 68 of the die's 340 windows. The windows are the die cut
 20 by 17 (about 9.8 by 9.7 um, each read with a 0.6 um margin), and the
@@ -229,8 +239,8 @@ draws another set). Of the 258 rules, 48 are rules that stock ASAP7 blocks
 break too, which the command counts but does not judge: the cell-level rules
 of the kit's cells, spacing rules of M4 to M7 and spacing, width and
 enclosure rules of M8 and M9 that the technology LEF does not give the
-router, and the via array rules under the supply straps. In `eco_p3` the
-112,204 markers fall in 18 of them (112,196 in `route_p`) (31,090 in 20 in `release_1`; the
+router, and the via array rules under the supply straps. In `release_3` the
+112,220 markers fall in 17 of them (112,204 in 18 in `eco_p3`, 112,196 in `route_p`) (31,090 in 20 in `release_1`; the
 denser M7 and M5 straps of the new grid add via array markers). The other
 rules gave no marker. The
 figure leaves out the other 272 windows (four fifths of the area), the 48
