@@ -30,8 +30,9 @@ Not signed off, and release 1.0 has not been made.
 The release run `release_3` (record `runs/release_3.rst`) ran `make
 signoff` once in a fresh clone of commit 60cae7b with an empty build
 folder: synthesis to GDS, the ECO stage and the checks, 5 h 33 min. The
-flow completed: no overflow, no router violation, and the ECO stage's route
-rounds, each judged by sign-off's routing check, ended with none. The
+flow completed with no overflow and no router violation, and the ECO
+stage's route rounds that the router left clean, each judged by sign-off's
+routing check, ended with none. The
 sign-off command inside `make signoff` stopped at once with SIGNOFF ERROR,
 because it refuses `--release` beside `--record` (the release bars compare
 the figures with the committed record); commit 8ea0f75 adds `make
@@ -93,7 +94,8 @@ on the correlator's basis stage, -3.0 ps on the swap counter), registered
 swap and capture alignment flags (e64b4e4) and a registered feedback sample
 in the correlator lanes (2d11bcc). Each passes the bench, coverage,
 mutants, phase and four-state simulations (runs `sig-rtlfix`, `sig-k-rtl`,
-`sig-n3`). The last two have been placed (`place_o`), not routed.
+`sig-n3`). The last two were first routed in `route_p`, and `release_3`
+carries them.
 
 Closed:
 
@@ -102,10 +104,10 @@ Closed:
 * Full RTL of every unit and all 8 macros, `TAPS` = 1.
 * Bit-true model and twelve bench runs, all passing on the RTL with latency
   10 in both branches and 10,240 `clk_half` cycles per window; the bench
-  also passes on the synthesized and the final netlist of `route_j`
+  also passes on the synthesized and the final netlist of `release_3`
   (`gatesim`).
 * Coverage 97.75% of lines and 97.21% of branches, in CI (`make test`);
-  mutants 93.3% of 30 and 100% of 20 in control logic (`route_p`'s
+  mutants 93.3% of 30 and 100% of 20 in control logic (`release_3`'s
   sign-off run, same survivors as `sig-n3`).
 * The reset matrix of the requirements in the bench (`core_reset`,
   `apb_reset`), and every outcome where requests meet on one address or
