@@ -8,19 +8,61 @@ source $::env(SCRIPTS_DIR)/util.tcl
 # setup at SS with both corners, +43.1 ps in sign-off).
 # The constraints ask for the mean clock arrival, so the parasitics go in
 # ahead of them, and again afterwards because the timer keeps the nets'
-# reduced models from that first search when set_load changes. Nets that an
-# earlier session changed have no parasitics here, which makes their paths
-# faster than routed: optimistic for setup and pessimistic for hold.
+# reduced models from that first search when set_load changes.
+# Nets that an earlier session changed (the lists that eco_release writes)
+# are left out of the routed parasitics and estimated from placement, in one
+# file with the rest (flow/eco_spef.py), since read_spef drops the
+# parasitics that were there before it. Read from the source database's
+# SPEF, such a net kept its old network without the moved pins (STA-1651),
+# and a new net had none, so the registers behind
+# a clock delay buffer read their clock early and their hold hopeful:
+# release_3's FF session saw u_clocks.u_core_sync.sync_reset_n above the
+# moved-clock margin of 13 ps, and sign-off read -9.2 ps there.
+proc eco_changed_nets {} {
+  set names {}
+  foreach file [lsort [glob -nocomplain $::env(REPORTS_DIR)/6_0_eco_*_nets.txt]] {
+    if {[string match *_route_nets.txt $file]} {
+      continue
+    }
+    set listing [open $file]
+    foreach name [split [read $listing] \n] {
+      if {$name ne ""} {
+        dict set names $name 1
+      }
+    }
+    close $listing
+  }
+  return [dict keys $names]
+}
+
 proc eco_load {odb spef {sdc dpd_func.sdc}} {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   log_cmd read_db $odb
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set changed [eco_changed_nets]
+  set copy ""
+  if {[llength $changed]} {
+    set listing $::env(OBJECTS_DIR)/6_0_eco_changed_nets.txt
+    set handle [open $listing w]
+    puts $handle [join $changed \n]
+    close $handle
+    set estimate $::env(OBJECTS_DIR)/6_0_eco_estimate.spef
+    set copy $::env(OBJECTS_DIR)/6_0_eco_session.spef
+    log_cmd estimate_parasitics -placement -spef_file $estimate
+    exec python3 $::env(FLOW_SCRIPTS)/eco_spef.py $spef $listing $estimate $copy >@ stdout
+    file delete $estimate
+    set spef $copy
+    puts "eco: [llength $changed] nets changed by earlier sessions take placement parasitics"
+  }
   log_cmd read_spef $spef
   set ::clock_tree_built 1
   uplevel #0 [list source $::env(PROJECT_ROOT)/constraints/$sdc]
   set_propagated_clock [all_clocks]
   set_operating_conditions -analysis_type on_chip_variation
   log_cmd read_spef $spef
+  if {$copy ne ""} {
+    file delete $copy
+  }
   set_dont_use $::env(DONT_USE_CELLS)
 }
 

@@ -24,7 +24,7 @@ ECO_BUILD   = $(FLOW_ROOT)/build/$(ECO_NAME)
 ECO_RESULTS = $(ECO_BUILD)/results/asap7/dpd/base
 ECO_SIGNOFF = $(FLOW_ROOT)/build/$(ECO_NAME)-source
 ECO_INPUTS  = $(addprefix $(FLOW_ROOT)/,mk/eco.mk flow/eco_common.tcl flow/eco_clock.tcl flow/eco_setup.tcl flow/eco_hold.tcl \
-              flow/eco_shift.tcl flow/eco_route.tcl flow/eco_rules.py flow/eco_patch.py constraints/dpd_func.sdc \
+              flow/eco_shift.tcl flow/eco_route.tcl flow/eco_rules.py flow/eco_patch.py flow/eco_spef.py constraints/dpd_func.sdc \
               constraints/dpd_shift.sdc signoff/dpd.toml)
 ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_CLOCK_MARGIN) $(ECO_SETUP_KEEP) $(ECO_HOLD_BUFFER) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) \
                $(ECO_ROUTE_ITER) $(ECO_ROUTE_ROUNDS) $(ECO_CLOCK_TARGET) $(ECO_CLOCK_BUFFER) $(ECO_CLOCK_ROUNDS) \
