@@ -158,6 +158,48 @@ foreach iterm [sinks_inside_trees] {
     [[$iterm getMTerm] getName] [$net getName] [$leaf getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# A tree with few registers ends on the builder's branch buffers, which
+# stand where its H pattern branches, not among their registers. In run
+# release_3 the clk_apb buffer clkbuf_3_3__f_clk_apb stood 45 um (x plus y)
+# from the centre of its 14 registers (u_apb.prdata, at the south edge), and
+# the farthest of them had 21 ps of wire delay and 65.3 ps of clock slew at
+# TT against 60. A leaf buffer more than 20 um from the centre of its
+# registers moves there (a macro's own buffer stays beside its pin); the
+# legalization below places it. Its input wire grows on the clock layers,
+# where one buffer input is its only load. On release_3's tree database this
+# moves clkbuf_3_3__f_clk_apb (45.2 um) and clkbuf_3_2__f_clk_apb (23.7 um).
+set dbu [$block getDbUnitsPerMicron]
+foreach leaf [leaf_nets] {
+  lassign $leaf root net driver_x driver_y
+  set xs {}
+  set ys {}
+  set driver "NULL"
+  set macro 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro 1
+    }
+    lassign [iterm_center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+  if {$macro || $distance <= 20.0} {
+    continue
+  }
+  set master [$driver getMaster]
+  $driver setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  $driver setPlacementStatus PLACED
+  puts [format "post_cts: %s moves %.1f um to the centre of its %d registers on %s" \
+    [$driver getName] $distance [llength $xs] [$net getName]]
+}
+
 # Each macro clock pin gets its own buffer on the net above the register
 # leaf whose driver is nearest, so that it arrives with the leaf buffers'
 # registers instead of after them. On a leaf the table macros' read clocks
