@@ -108,9 +108,11 @@ handoff:
 # still leaves the design unsigned. The run writes its figures to
 # runs/signoff.csv (--record). The release bars (--release, nothing may be
 # open) compare the run's figures with the committed record, and the
-# command refuses --release beside --record (run release_3), so a release
-# commits the record of its make signoff first and then runs
-# make signoff-release on the same ECO database.
+# command refuses --release beside --record (run release_3). A release
+# therefore either commits the record of its make signoff first and then
+# runs make signoff-release on the same ECO database, or, where a committed
+# record already stands, runs make signoff SIGNOFF_RUN_FLAGS=--release, so
+# that its one sign-off call applies the release bars.
 SIGNOFF_FLOW      ?= $(FLOW_NAME)
 SIGNOFF_RUN_FLAGS ?= --record
 
