@@ -2,7 +2,7 @@ Predistorter integration notes
 ==============================
 
 The predistorter is one flat hard block, ``dpd``, with eight SRAM macros
-and 90,252 standard cells in run ``release_3``. It takes the transmit samples
+and 90,286 standard cells in run ``route_q``. It takes the transmit samples
 on its west edge, drives the DAC and takes the feedback samples on its east
 edge, and has the APB and test ports on its south edge. The sample clock
 ``clk_smp`` enters on the east edge and the APB clock ``pclk`` on the south
@@ -27,7 +27,11 @@ checkout of commit 60cae7b (ECO stage included). It is not signed off
 either (section *Open items*). Of its figures, this document gives the
 cell count, the whole-tree clock insertion table under *Clocks* and the
 open items; every other figure is still ``eco_p3``'s or the run's that the
-text names. Its views were built and read as well.
+text names. Its views were built and read as well. The later trial
+``route_q`` (``release_3``'s placement, the tree step to sign-off at
+commit 0316dc6) ended in SIGNOFF PASS with every own check passing; it is
+not a clean-checkout run, and of its figures this document gives the cell
+count and the open items.
 
 Outline
 -------
@@ -320,18 +324,22 @@ sign-off pending list is empty.
 ========================================== ================================= ======================
 item                                       figure                            run
 ========================================== ================================= ======================
-slew at the ``pclk`` input of the APB      320.5 ps against 320 at SS; the   ``release_3``;
-clock mux                                  fix of commit 0ac48f3 gives       ``grt_pclk``
-                                           32.5 ps at global route
-hold on the reset synchronizer's second    -9.2 ps at FF, -6.1 ps at SS      ``release_3``
-stage, moved by the ECO clock session
-clock slew at TT on ``pclk`` tree pins     65.3 ps against 60 (14 pins)      ``release_3``
-model against flat timing, ``scan_in`` to  6.8 ps apart against 5 ps         ``release_3``
-``clk_smp`` hold at SS in func
+sign-off from a clean checkout             ``release_3``: SIGNOFF FAIL;      ``release_3``;
+                                           the trial ``route_q`` with its    ``route_q``
+                                           fixes: SIGNOFF PASS, not a clean
+                                           checkout
 ``pready`` while ``presetn`` is asserted   stays high until the next         RTL of commit 2d11bcc
                                            ``pclk`` edge
-cell count                                 90,252 against the plan's 50,000  ``release_3``
+cell count                                 90,286 against the plan's 50,000  ``route_q``
 ========================================== ================================= ======================
+
+``release_3``'s misses (slew at the ``pclk`` input of the APB clock mux,
+hold on the reset synchronizer's second stage behind an ECO clock buffer,
+clock slew at TT on the ``u_apb.prdata`` leaf, and the views' boundary
+difference on ``scan_in`` to ``clk_smp`` hold) each pass in ``route_q``
+(README, section *Status*; record *Trial run route_q*). The figures of
+this document other than the ones that name ``route_q`` are not updated
+from it.
 
 The corner spacing misses between nets that the ECO stage routed again and
 held nets (``eco_p3``, ``eco_p4``) are closed: in ``release_3`` the stage

@@ -13,9 +13,8 @@ registers are 32-bit APB.
 
 ![routed block](runs/routed.png)
 
-The picture shows run `release_3` (a clean-checkout `make signoff` of
-commit 60cae7b, ECO database `flow-eco`), drawn by `make picture` from its
-final DEF. Macros are outlined
+The picture shows run `route_q` (the trial below, ECO database
+`flow-eco`), drawn by `make picture` from its final DEF. Macros are outlined
 and named, standard cells are shaded by unit, and the signal wires on M5 to
 M7 and the M9 supply straps are drawn faint. Synthesis flattens the design,
 so only registers keep their unit's name. Every other cell takes the unit
@@ -25,7 +24,36 @@ chains form a group of their own, and 52 cells are left without a unit.
 
 ## Status
 
-Not signed off, and release 1.0 has not been made.
+Not signed off, and release 1.0 has not been made. The trial run `route_q`
+ended in SIGNOFF PASS with every own check passing, but it is not a
+clean-checkout run, which the sign-off of the block requires.
+
+The latest run is the trial `route_q` (record `runs/route_q.rst`), which
+carries the fixes for the three sign-off misses of `release_3` and for the
+views' boundary miss: the `pclk` repeaters on the APB clock mux input that
+`pclk` reaches (0ac48f3), a leaf buffer moved among its registers when it
+stands far from them (33eb832), input port cells moved to their pins
+(dfe05ab), and parasitics in the ECO sessions for the nets that earlier
+sessions changed (085bec5). It is not a clean-checkout run: its synthesis,
+floorplan and placement are `release_3`'s, whose stamps match the inputs
+at this commit, and it ran the tree step, the routes, the ECO stage
+(`ECO_CORES=14`), the sign-off command with `--record` and the own checks
+at commit 0316dc6 (the tree step and global route at 33eb832 with dfe05ab
+merged before the global-route stage began). `make signoff` there exited 0
+after 2 h 59 min (final report, ECO stage and checks; 26.1 GB peak): the
+sign-off command gave `SIGNOFF PASS dpd: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record`, and the hand-off views
+(every model within 5 ps of flat timing), the clock report, the SLVT share,
+the floorplan and scan targets, and the phase, scan shift and four-state
+simulations passed. Its figures are in `runs/signoff.csv` (`--record`) and
+the targets table below, and the picture above is `route_q`'s.
+
+The next step is the release run: `make signoff FLOW_CORES=12 ECO_CORES=14
+SIGNOFF_CORES=12 SIGNOFF_RUN_FLAGS=--release` in a fresh clone with an
+empty build folder. Its release bars compare its figures with
+`route_q`'s committed record within 2%; at 12 threads its synthesis,
+floorplan and placement are `release_3`'s and its later stages are
+`route_q`'s inputs.
 
 The release run `release_3` (record `runs/release_3.rst`) ran `make
 signoff` once in a fresh clone of commit 60cae7b with an empty build
@@ -42,7 +70,8 @@ ECO database in the same clone with `--record` alone (`-j 10`). It ended in
 electrical` after 49 min, and wrote its figures to `runs/signoff.csv`.
 The release bars (`--release`) were not run, as nothing may be open there.
 
-The three sign-off misses of `release_3`:
+The three sign-off misses of `release_3`, each traced and fixed in
+`route_q` (record `runs/route_q.rst`):
 
 * Electrical, slew: 320.5 ps against 320 at SS, func and shift, on one
   pin, `u_clocks.u_apb_mux.u_mux/A1`, the `pclk` input of the APB clock
@@ -50,7 +79,8 @@ The three sign-off misses of `release_3`:
   select input (A2) instead, so `pclk` ran about 276 um unrepeated from its
   root buffer to the mux. Commit 0ac48f3 finds the input by the `pclk`
   net; on `release_3`'s placement the trial `grt_pclk` took the pin's slew
-  at global route from 335.7 to 32.5 ps at SS. Not routed yet.
+  at global route from 335.7 to 32.5 ps at SS; `route_q` passes
+  electrical.
 * Slack, hold: -6.1 ps at SS, -8.0 ps at TT, -9.2 ps at FF, the same in
   func and shift, on 3 endpoints, all the reset synchronizer's second stage
   `u_clocks.u_core_sync.sync_reset_n`, which the ECO stage's clock session
@@ -58,10 +88,13 @@ The three sign-off misses of `release_3`:
   first stage stayed on the leaf. The hold session did not list the
   endpoint: the later sessions time the clock nets that the clock session
   changed without their parasitics (STA-1651 on this register in the hold
-  log), a weakness listed since `eco_p3`. Not fixed.
+  log), a weakness listed since `eco_p3`. Commit 085bec5 gives those nets
+  placement parasitics; `route_q`'s hold session repaired the endpoint,
+  and its hold passes (+3.3 ps at FF).
 * Clocks, slew at TT: 65.3 ps against 60 on 14 of 8,888 clock pins, the
-  worst `u_apb.prdata[6]`, on the `pclk` tree. Not traced; the clock
-  report shows the same figure (65.3 ps, reported, not judged).
+  worst `u_apb.prdata[6]`, on the `pclk` tree: the tree builder's branch
+  buffer of those 14 registers stood 45 um from them. Commit 33eb832
+  moves such a buffer among its registers; `route_q` reads 52.0 ps.
 
 Every other check of the sign-off command passed, routing and DRC
 included, and so did the clock report (insertion at SS 343.6 / 358.3 /
@@ -71,7 +104,9 @@ targets, and the phase, scan shift and four-state simulations. The
 hand-off views were built and each was read by its consumer tool, but
 their boundary comparison failed on one interface: at SS in func, the
 model's hold slack from `scan_in` to `clk_smp` registers is 116.2 ps
-against 109.4 ps flat, 6.8 ps apart against the 5 ps allowed. Not traced.
+against 109.4 ps flat, 6.8 ps apart against the 5 ps allowed, because
+the input port cells stood up to 59 um from their pins; commit dfe05ab
+moves them, and in `route_q` every model is within 5 ps.
 
 On the way the run confirmed what earlier partial runs had shown: the
 placement target with the floorplan setup margin (clk_smp -20.8 ps, as in
@@ -153,27 +188,28 @@ Closed:
 Open (`signoff/pending` is empty: none of these has yet resisted three
 attempts):
 
-* Electrical slew on the `pclk` input of the APB clock mux (320.5 ps
-  against 320 in `release_3`); the fix of commit 0ac48f3 has been run
-  through global route only (`grt_pclk`).
-* Hold on the reset synchronizer's second stage (-9.2 ps at FF in
-  `release_3`), a register that the ECO stage's clock session moved. The
-  ECO stage's later sessions see the nets changed by earlier sessions
-  without parasitics; this caused `eco_p3`'s hold misses on moved clocks
-  too, which `eco_p4` answered with a 10 ps wider margin rather than with
-  the parasitics. Timing the changed nets with an estimate before the
-  sign-off parasitics are read (`estimate_parasitics` ahead of `read_spef`
-  in the ECO sessions) has not been tried.
-* Clock slew at TT on 14 `pclk` tree pins (65.3 ps against 60 in
-  `release_3`), not traced.
-* The views' boundary comparison: `scan_in` to `clk_smp` hold at SS in
-  func, 6.8 ps between model and flat timing against 5 ps, not traced.
+* The three sign-off misses of `release_3` and their fixes have been run
+  through `route_q` only, not yet through a clean-checkout `make signoff`:
+  the slew on the `pclk` input of the APB clock mux (0ac48f3; electrical
+  passes in `route_q`), the
+  hold on the reset synchronizer's second stage behind an ECO clock buffer
+  (085bec5; hold +3.3 ps at FF in `route_q`), and the clock slew at TT on the `u_apb.prdata` leaf
+  of the `pclk` tree, whose buffer stood 45 um from its registers
+  (33eb832; 52.0 ps at TT on the clock pins in `route_q`'s clock report,
+  against 60).
+* The views' boundary comparison (`scan_in` to `clk_smp` hold at SS in
+  func, 6.8 ps between model and flat timing against 5 ps in `release_3`),
+  traced to input port cells that stood up to 59 um from their pins
+  (dfe05ab moves them): in `route_q` every model is within 5 ps
+  (`scan_in` to `clk_smp` hold at SS in func 51.3 ps flat, 52.0 ps model).
 * `pready` clears only on a `pclk` edge, so when `presetn` falls while it
   is high it stays high until the next edge; the interface description
   tells the master to ignore it in reset.
-* The block is 90,252 cells in `release_3` against the plan's 50,000.
-* Release 1.0: `release_3` ran `make signoff` from a clean checkout, but
-  the sign-off command failed and the release bars were not run.
+* The block is 90,286 cells in `route_q` against the plan's 50,000.
+* Release 1.0 and the sign-off of the block: `release_3` ran `make
+  signoff` from a clean checkout, but the sign-off command failed; the
+  fixes passed in `route_q`, which is not a clean checkout. The release
+  run above has not been run.
 
 Surviving mutants (run `sig-n3`, whose mutants check reads "28 of 30 caught (1 others proved equivalent, 1 set aside)"):
 
@@ -212,21 +248,21 @@ the `muted` run (`SEARCH_PEAK` with branch A silent) catches
 | dividers in a fixed phase, swap in each `clk_qtr` phase | pass | pass | `make phase` |
 | no unknown control output after reset | pass | pass | `make xcheck` |
 | starting utilization | 54% | 54.3%, outline fixed at 196.569 by 164.468 um (32,329.3 um², limit 32,400) | `place_e8_split`, commit 5e913b3; `route_p` |
-| placed cells | about 50,000 | 86,790 placed, 90,252 after the ECO stage | `release_3` |
+| placed cells | about 50,000 | 86,790 placed, 90,286 after the ECO stage | `route_q` (`release_3`: 90,252) |
 | clk_smp WNS at placement | at least -42 ps | -20.8 ps (`place_p` without the floorplan margin: -56.3 ps) | `release_3`, `place_m60` |
 | clk_half WNS at placement | at least -83 ps | +26.2 ps (`place_p`: -35.4 ps) | `release_3`, `place_m60` |
 | clk_qtr WNS at placement | at least -167 ps | +316.9 ps (`place_p`: +339.4 ps) | `release_3`, `place_m60` |
-| SLVT share | at most 35% of cells | 9.7% (8,780 of 90,252) | `release_3` |
-| setup, both modes, SS/TT/FF | no violation | met, +3.2 ps at SS | `release_3` |
-| hold, both modes, SS/TT/FF | no violation | -9.2 ps at FF, -6.1 ps at SS, on 3 endpoints of the reset synchronizer (`eco_p4`: +2.7 ps at FF) | `release_3` |
-| insertion delay at SS | 350 / 420 / 420 ps | 343.6 / 358.3 / 357.3 ps (func) | clock report on `release_3` (`release_1`: 516.6 / 547.7 / 491.2) |
-| skew within each clock | 80 ps | at most 57.8 ps | clock report on `release_3` |
-| crossing latency match | 40 ps | 34.8 ps at SS, 31.3 at TT, 30.0 at FF | clock report on `release_3` (`route_p` 49.6 at SS before the ECO stage) |
-| routing | no overflow, no violation | 0 and 0 from the router; sign-off's routing check passes (the ECO stage's corner spacing misses of `eco_p3` and `eco_p4` routed again between rounds) | `release_3` |
-| static IR drop at SS | at most 3% per rail | 2.54% on the worst rail | `release_3` (`release_1`: 10.18% and 7.90%) |
-| power on the bench workload | figure | 65.6 mW (estimate, 46.1 mW in the macros) | `release_3` |
-| DRC, LVS | clean | DRC clean in the judged rules on 68 of 340 windows (112,220 markers in 17 rules that stock blocks break too, not judged), LVS pass | `release_3` |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL, 24 checks pass; slack (hold), clocks (slew at TT) and electrical (slew) fail | `release_3` (`--record` run on its ECO database) |
+| SLVT share | at most 35% of cells | 9.7% (8,783 of 90,286) | `route_q` |
+| setup, both modes, SS/TT/FF | no violation | met, +2.5 ps at SS | `route_q` (`release_3`: +3.2 ps) |
+| hold, both modes, SS/TT/FF | no violation | met, +3.3 ps at FF | `route_q` (`release_3`: -9.2 ps at FF on the reset synchronizer) |
+| insertion delay at SS | 350 / 420 / 420 ps | 344.4 / 355.5 / 360.3 ps (func) | clock report on `route_q` (`release_1`: 516.6 / 547.7 / 491.2) |
+| skew within each clock | 80 ps | at most 58.7 ps | clock report on `route_q` |
+| crossing latency match | 40 ps | 34.4 ps at SS, TT and FF | clock report on `route_q` (52.5 ps at SS before the ECO stage) |
+| routing | no overflow, no violation | 0 and 0 from the router; sign-off's routing check passes (the ECO stage's corner spacing misses routed again between rounds) | `route_q`, `release_3` |
+| static IR drop at SS | at most 3% per rail | 2.54% on the worst rail | `route_q` (`release_1`: 10.18% and 7.90%) |
+| power on the bench workload | figure | 65.6 mW (estimate, 46.1 mW in the macros) | `route_q` |
+| DRC, LVS | clean | DRC clean in the judged rules on 68 of 340 windows (112,172 markers in 17 rules that stock blocks break too, not judged), LVS pass | `route_q` |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks pass, 6 not applicable (trial, not a clean checkout) | `route_q` (`release_3`: SIGNOFF FAIL, 24 passed) |
 
 Figures through a macro rest on its typical-only view and are estimates. The
 clock report used the parasitics of the flow's final report.
