@@ -157,7 +157,9 @@ Closed:
 * CI (`.ci/run`, `make -j2 ci`) on a clean clone with an empty HOME: exit 0
   in 1,084 s at commit 60cae7b, beside synthesis and placement of
   `release_3`, in 873 s at e4cd9d3, beside its ECO stage, and in 1,049 s
-  at db67282 alone (later commits change only the README), against
+  at db67282 alone, 881 s at 0316dc6 beside `route_q`'s ECO stage, and
+  1,108 s at b82d2b8 alone (the later commit changes only the README),
+  against
   the 20-minute aim (773 s at 3db4c79, 814 s at 8410047 (692 s at b3bf674, 1,673 s at
   336f319). Synthesis sets the time: its technology
   mapping runs on one core for 6 to 11 minutes, and CI runs it in full
