@@ -13,25 +13,15 @@ block's M9 straps.
 These notes give what the top level needs to place, feed and time the block.
 The function and the derivations are in the *Predistorter specification* and
 the ports and registers in the *Predistorter interface*. Unless the text
-names another run, a figure comes from run ``eco_p3``, the ECO stage on
-the routed database of run ``route_p`` (RTL of commit 2d11bcc, flow scripts
-of commit 2e03846, ECO stage of commit 31b9659). ``route_p`` was built stage
-by stage, not by ``make signoff`` from a clean checkout, which was last run
-as ``release_1`` (commit 4c6404e). The block is not signed off, and the
-timing figures will change with the next routed run. The hand-off views
-were built from ``eco_p3``'s database and read by their consumer tools
-(section *Open items*).
-
-The latest routed run is ``release_3``, a ``make signoff`` from a clean
-checkout of commit 60cae7b (ECO stage included). It is not signed off
-either (section *Open items*). Of its figures, this document gives the
-cell count, the whole-tree clock insertion table under *Clocks* and the
-open items; every other figure is still ``eco_p3``'s or the run's that the
-text names. Its views were built and read as well. The later trial
-``route_q`` (``release_3``'s placement, the tree step to sign-off at
-commit 0316dc6) ended in SIGNOFF PASS with every own check passing; it is
-not a clean-checkout run, and of its figures this document gives the cell
-count and the open items.
+names another run, a figure comes from run ``route_q``: the synthesis,
+floorplan and placement of the clean-checkout run ``release_3`` (commit
+60cae7b), whose stamps match the inputs of commit 0316dc6, then the tree
+step, the routes, the ECO stage, the sign-off command and the own checks
+(flow scripts of commit 33eb832 with dfe05ab to detailed route, commit
+0316dc6 from the final report on). ``route_q`` ended in SIGNOFF PASS with
+every own check passing, but it is not a clean-checkout run, so the block
+is not signed off on it (section *Open items*). Its hand-off views were
+built from its ECO database and read by their consumer tools.
 
 Outline
 -------
@@ -42,8 +32,8 @@ leaves a margin of about 2 um on every side. Both are fixed in the flow
 settings, so an RTL change does not move the outline. The rows are the
 kit's 0.270 um rows on a 0.054 um site. How the outline follows from the
 1.2:1 aspect and 54% starting utilization is in the *Predistorter
-specification*, section *Floorplan*. In the final layout of ``route_p``
-the cells covered 12,310 um², and cells, taps and macros filled 55.2% of the
+specification*, section *Floorplan*. In the final layout of ``route_q``
+the cells covered 12,287 um², and cells, taps and macros filled 55.1% of the
 core.
 
 Pins
@@ -53,8 +43,8 @@ Every signal pin sits on the die edge, on the M4 and M5 track grid (offset
 0.012 um, pitch 0.048 um). West and east pins are 0.096 by 0.024 um on M4,
 south pins 0.024 by 0.096 um on M5. The north edge has no pins. The team's
 pin order file gives the side and place of every bit. The table gives the
-groups and the stretch of edge that each took in ``route_p``, the same as
-in ``release_1``.
+groups and the stretch of edge that each took in ``route_q``, the same as
+in ``route_p`` and ``release_1``.
 
 ===== ===== ============================================= ==== =====================
 edge  layer group                                         pins span (um)
@@ -91,50 +81,50 @@ top level delivers only the two port clocks. Both are timed with a
 Every port budget counts from the mean clock arrival at the block's port
 registers, and the top level matches the neighbours' trees to that arrival
 (*Predistorter specification*, section *Port budgets*). The sign-off
-command's clocks check of ``eco_p3`` measured it with extracted
+command's clocks check of ``route_q`` measured it with extracted
 parasitics:
 
 ============ ====== ============== ======== ======== ========
 clock        mode   port registers SS (ps)  TT (ps)  FF (ps)
 ============ ====== ============== ======== ======== ========
-``clk_smp``  func   162            284.8    220.9    187.2
-``pclk``     func   78             390.9    308.9    262.1
-``clk_half`` func   10             297.8    230.0    193.4
-``clk_qtr``  func   10             298.6    235.7    202.0
-``clk_smp``  shift  260            285.0    221.7    188.2
+``clk_smp``  func   160            285.4    220.9    186.9
+``pclk``     func   78             375.3    289.9    245.0
+``clk_half`` func   10             299.1    230.5    193.5
+``clk_qtr``  func   10             304.1    241.0    207.3
+``clk_smp``  shift  258            287.8    223.9    190.2
 ============ ====== ============== ======== ======== ========
 
-The ``clk_smp`` port registers lie within 20.8 ps of their mean at SS, 20.4
-ps at TT and 20.6 ps at FF. The ``clk_half`` and ``clk_qtr`` port registers
+The ``clk_smp`` port registers lie within 17.9 ps of their mean at SS, 17.9
+ps at TT and 19.6 ps at FF. The ``clk_half`` and ``clk_qtr`` port registers
 are the first and last flops of scan chains, whose ports are used in shift
-mode only. At SS the ``clk_smp`` mean is 162.6 ps earlier than in
+mode only. At SS the ``clk_smp`` mean is 162.0 ps earlier than in
 ``release_1`` (447.4 ps), so neighbour trees matched to ``release_1`` must
 be matched again.
 
-The clock report of ``release_3`` gives the whole trees, from the
+The clock report of ``route_q`` gives the whole trees, from the
 ``clk_smp`` pin to the earliest and the latest register or macro clock pin.
 It takes the late arrival, with the 5% derate, on the parasitics of the
-flow's final report (in ``eco_p3`` it came out above the sign-off command's
-figures: one APB port register at 410.0 ps in the report and at 385.1 ps in
-sign-off, at SS). Insertion counts from the ``clk_smp`` pin, so a divided
-clock's includes its divider.
+flow's final report, so its figures lie above the sign-off command's
+(the ``pclk`` port registers at 396.1 to 404.5 ps in the report and a mean
+of 375.3 ps in sign-off, at SS). Insertion counts from the ``clk_smp``
+pin, so a divided clock's includes its divider.
 
 ============ ====== ================ ================ ================
 clock        limit  SS (ps)          TT (ps)          FF (ps)
 ============ ====== ================ ================ ================
-``clk_smp``  350    285.8 to 343.6   219.1 to 264.2   183.0 to 223.9
-``clk_half`` 420    306.3 to 358.3   232.9 to 281.7   193.2 to 241.0
-``clk_qtr``  420    305.2 to 357.3   239.9 to 284.1   205.1 to 246.0
-``pclk``     none   453.8 to 472.2   363.9 to 382.1   311.0 to 329.8
+``clk_smp``  350    285.7 to 344.4   218.9 to 265.5   182.7 to 224.0
+``clk_half`` 420    305.1 to 355.5   231.9 to 278.4   192.3 to 237.5
+``clk_qtr``  420    307.2 to 360.3   242.0 to 286.8   207.1 to 248.4
+``pclk``     none   396.1 to 404.5   305.4 to 312.4   257.7 to 264.0
 ============ ====== ================ ================ ================
 
 In shift mode the same trees carry ``clk_smp``. Their latest pins at SS are
-at 343.6, 363.6, 325.6 and 311.4 ps, in the order of the table. The
+at 344.4, 360.7, 328.7 and 299.3 ps, in the order of the table. The
 insertion at SS meets the specification's limits, and the skew within each
-clock is at most 57.8 ps (``clk_smp`` at SS) against 80 ps. The ``pclk``
-tree is about 50 ps later than in ``eco_p3`` (410.0 to 420.3 ps at SS)
-because its input at the APB clock mux is slow in ``release_3`` (section
-*Open items*). ``release_1`` missed the limits with 516.6, 547.7 and
+clock is at most 58.7 ps (``clk_smp`` at SS) against 80 ps. The ``pclk``
+tree is 67.7 ps earlier at its latest pin than in ``release_3`` (472.2 ps
+at SS), whose ``pclk`` input at the APB clock mux was slow (README,
+section *Status*). ``release_1`` missed the limits with 516.6, 547.7 and
 491.2 ps. The neighbour trees must be matched to the run that is handed
 over.
 
@@ -200,7 +190,7 @@ Power
 The supply pins are the block's M9 straps: nine VDD and nine VSS, 1.6 um
 wide, over the full core height (y = 2.160 to 162.270 um). The VSS straps
 are centred at x = 4.052 + 21.6 k um and the VDD straps at
-x = 6.152 + 21.6 k um, for k = 0 to 8. The final DEF of ``route_p`` has
+x = 6.152 + 21.6 k um, for k = 0 to 8. The final DEF of ``route_q`` has
 exactly these straps.
 
 The chip grid's bumps stand about 50 um apart for each rail, and each must
@@ -227,25 +217,30 @@ analysed again.
 * The static drop limit is 3% of the supply per rail at SS, measured from
   the feed points. The chip grid's own drop to the bumps adds to it and is
   the top level's share.
-* ``route_p`` has 2.54% (16.0 mV) on VDD and 2.50% (15.7 mV) on VSS, both
-  worst at ``u_tbl_cross_a``, with the grid of commit 9dfebfa.
+* ``route_q`` has 2.54% (16.0 mV) on VDD and 2.49% (15.7 mV) on VSS, both
+  worst at ``u_tbl_cross_a``, with the grid of commit 9dfebfa (the grid
+  script has not changed since).
   ``release_1`` had 10.18% and 7.90% with the grid of commit f4f8171.
 
 Routing layers and keep-outs
 ----------------------------
 
-* Signals route on M2 to M7. In ``route_p`` they took 469 mm of wire:
-  126.8 mm on M2, 204.0 on M3, 80.5 on M4, 35.4 on M5, 21.7 on M6 and 0.8 on
+* Signals route on M2 to M7. In ``route_q`` they took 470 mm of wire:
+  127.6 mm on M2, 205.5 on M3, 79.5 on M4, 33.5 on M5, 23.1 on M6 and 0.9 on
   M7, and none above M7.
 * The global route asks for M4 to M7 on clock nets, but the range held the
-  upper tree only. In the final DEF of ``route_p`` the 69 clock nets above
-  the leaves (5.0 mm) lie 98% on M4 to M7, and the 317 leaf nets to
-  register and macro clock pins (12.1 mm) lie 94% on M2 and M3.
+  upper tree only. In the final DEF of ``route_q`` the 49 clock nets whose
+  every load is a clock buffer or inverter (2.9 mm) lie 98.6% on M4 to M7,
+  and the 363 clock nets that reach a register, clock gate or macro clock
+  pin (14.5 mm) lie 78.5% on M2 and M3. (The figures of ``route_p``, 69
+  and 317 nets, came from another split of the same tree and do not
+  compare.)
 * The grid has rails on M1 and M2 and straps on M5, M6, M7, M8 and M9, each
   layer joined to the next. M8 carries 32 VDD and 19 VSS straps, 2 um wide
   and 1 um apart, eight in every 25 um, and M7 a VDD and VSS pair every
   2.7 um. The grid takes 46.4% of the M7 tracks and 8.8% of the M5 tracks
-  over the core (floorplan of ``place_p``, which ``route_p`` kept). No layer
+  over the core (floorplan of ``place_p``; the grid script has not changed
+  since). No layer
   up to M8 is therefore free over the block, and the top level does not
   route over it. M9 holds only the supply straps.
 * Each macro has a 2 um halo of hard placement blockage, and every macro
@@ -268,7 +263,8 @@ instance                macro                  size (um)      lower left (um)   
 ``u_cov_b``             ``fakeram7_128x64``    16.72 x 21.60  (67.770, 2.160)     R0     clk_qtr
 ======================= ====================== ============== =================== ====== ==========================
 
-The places are those of ``route_p``, the same as in ``release_1``. In the
+The places are those of ``route_q``, the same as in ``route_p`` and
+``release_1``. In the
 layout each instance is ``u_macro`` inside the wrapper named above.
 The kit gives these macros a typical Liberty view only and no layout, which
 makes several figures estimates:
@@ -295,7 +291,7 @@ dividers and ``pclk`` to the ``clk_smp`` pin, so every chain shifts on
 functional mode each chain belongs to one clock:
 
 ========= ============ ================================ ==================
-chains    func clock   flops per chain (``route_p``)    inverting chains
+chains    func clock   flops per chain (``route_q``)    inverting chains
 ========= ============ ================================ ==================
 0 to 4    ``clk_half`` 568, 568, 568, 568, 565          4
 5 to 9    ``clk_qtr``  580, 579, 579, 579, 579          6, 7, 8, 9
@@ -304,11 +300,12 @@ chains    func clock   flops per chain (``route_p``)    inverting chains
 ========= ============ ================================ ==================
 
 The lengths are those reported by scan stitching in the placement log of
-``route_p``, 8,877 flops in all. An inverting chain returns its input
+``route_q`` (``release_3``'s placement), 8,877 flops in all, the same as in
+``route_p``. An inverting chain returns its input
 inverted at ``scan_out``. The polarity follows from the layout and changes
 between runs (chains 10 to 13 did not invert in ``release_1``). The longest
 chain takes 613 shift cycles, 6.13 us at 100 MHz. The scan shift simulation
-of ``route_p`` shifted a pattern through all 16 chains of the final netlist
+of ``route_q`` shifted a pattern through all 16 chains of the final netlist
 at 10 ns with both resets asserted, and every chain returned it.
 
 Only the shift is constrained. A capture cycle (``test_mode`` at 1 and
@@ -337,9 +334,8 @@ cell count                                 90,286 against the plan's 50,000  ``r
 hold on the reset synchronizer's second stage behind an ECO clock buffer,
 clock slew at TT on the ``u_apb.prdata`` leaf, and the views' boundary
 difference on ``scan_in`` to ``clk_smp`` hold) each pass in ``route_q``
-(README, section *Status*; record *Trial run route_q*). The figures of
-this document other than the ones that name ``route_q`` are not updated
-from it.
+(README, section *Status*; record *Trial run route_q*). Its margins are
+thin: setup +2.5 ps at SS and hold +3.3 ps at FF, worst over both modes.
 
 The corner spacing misses between nets that the ECO stage routed again and
 held nets (``eco_p3``, ``eco_p4``) are closed: in ``release_3`` the stage
@@ -358,13 +354,13 @@ For the hand-over itself:
   that corner's insertion, and the pin order), ``make views-check`` reads
   each view with its consumer tool, and ``make views-boundary`` compares
   each model's port timing with flat timing of the netlist.
-* On ``eco_p3`` the views were built and read by ``make signoff-checks``,
-  and every model agreed with flat timing within 5 ps in both modes at SS,
-  TT and FF. On ``release_3`` they were built and read without an error,
-  and every model agreed within 5 ps but one interface (``scan_in`` to
-  ``clk_smp`` hold at SS in func, 116.2 ps in the model against 109.4 ps
-  flat). The models carry the block's derates, so the top level sets
-  the block instance's own derate to 1. In functional mode the models have
+* On ``route_q`` the views were built and read by ``make
+  signoff-checks`` without an error, and every model agreed with flat
+  timing within 5 ps in both modes at SS, TT and FF (``scan_in`` to
+  ``clk_smp`` hold at SS in func, the interface that missed in
+  ``release_3``: 51.3 ps flat, 52.0 ps in the model). The models carry the
+  block's derates, so the top level sets the block instance's own derate
+  to 1. In functional mode the models have
   no arcs for scan chains 0 to 9, which run on clocks made inside the
   block; a top level that times those chains uses flat timing (record
   *Hand-off views*).
