@@ -2,7 +2,7 @@ Predistorter integration notes
 ==============================
 
 The predistorter is one flat hard block, ``dpd``, with eight SRAM macros
-and 90,286 standard cells in run ``route_q``. It takes the transmit samples
+and 90,286 standard cells in run ``release_4``. It takes the transmit samples
 on its west edge, drives the DAC and takes the feedback samples on its east
 edge, and has the APB and test ports on its south edge. The sample clock
 ``clk_smp`` enters on the east edge and the APB clock ``pclk`` on the south
@@ -13,15 +13,13 @@ block's M9 straps.
 These notes give what the top level needs to place, feed and time the block.
 The function and the derivations are in the *Predistorter specification* and
 the ports and registers in the *Predistorter interface*. Unless the text
-names another run, a figure comes from run ``route_q``: the synthesis,
-floorplan and placement of the clean-checkout run ``release_3`` (commit
-60cae7b), whose stamps match the inputs of commit 0316dc6, then the tree
-step, the routes, the ECO stage, the sign-off command and the own checks
-(flow scripts of commit 33eb832 with dfe05ab to detailed route, commit
-0316dc6 from the final report on). ``route_q`` ended in SIGNOFF PASS with
-every own check passing, but it is not a clean-checkout run, so the block
-is not signed off on it (section *Open items*). Its hand-off views were
-built from its ECO database and read by their consumer tools.
+names another run, a figure comes from run ``release_4``, the release run
+of release 1.0: one ``make signoff`` from a clean checkout of commit
+1405b5c, which ended in SIGNOFF PASS with the release bars and every own
+check passing. The block is signed off on it. Its hand-off views were
+built from its ECO database and read by their consumer tools. It rebuilt
+the layout of the trial ``route_q`` exactly, and every figure of the two
+runs is equal.
 
 Outline
 -------
@@ -32,7 +30,7 @@ leaves a margin of about 2 um on every side. Both are fixed in the flow
 settings, so an RTL change does not move the outline. The rows are the
 kit's 0.270 um rows on a 0.054 um site. How the outline follows from the
 1.2:1 aspect and 54% starting utilization is in the *Predistorter
-specification*, section *Floorplan*. In the final layout of ``route_q``
+specification*, section *Floorplan*. In the final layout of ``release_4``
 the cells covered 12,287 um², and cells, taps and macros filled 55.1% of the
 core.
 
@@ -43,7 +41,7 @@ Every signal pin sits on the die edge, on the M4 and M5 track grid (offset
 0.012 um, pitch 0.048 um). West and east pins are 0.096 by 0.024 um on M4,
 south pins 0.024 by 0.096 um on M5. The north edge has no pins. The team's
 pin order file gives the side and place of every bit. The table gives the
-groups and the stretch of edge that each took in ``route_q``, the same as
+groups and the stretch of edge that each took in ``release_4``, the same as
 in ``route_p`` and ``release_1``.
 
 ===== ===== ============================================= ==== =====================
@@ -81,7 +79,7 @@ top level delivers only the two port clocks. Both are timed with a
 Every port budget counts from the mean clock arrival at the block's port
 registers, and the top level matches the neighbours' trees to that arrival
 (*Predistorter specification*, section *Port budgets*). The sign-off
-command's clocks check of ``route_q`` measured it with extracted
+command's clocks check of ``release_4`` measured it with extracted
 parasitics:
 
 ============ ====== ============== ======== ======== ========
@@ -101,7 +99,7 @@ mode only. At SS the ``clk_smp`` mean is 162.0 ps earlier than in
 ``release_1`` (447.4 ps), so neighbour trees matched to ``release_1`` must
 be matched again.
 
-The clock report of ``route_q`` gives the whole trees, from the
+The clock report of ``release_4`` gives the whole trees, from the
 ``clk_smp`` pin to the earliest and the latest register or macro clock pin.
 It takes the late arrival, with the 5% derate, on the parasitics of the
 flow's final report, so its figures lie above the sign-off command's
@@ -190,7 +188,7 @@ Power
 The supply pins are the block's M9 straps: nine VDD and nine VSS, 1.6 um
 wide, over the full core height (y = 2.160 to 162.270 um). The VSS straps
 are centred at x = 4.052 + 21.6 k um and the VDD straps at
-x = 6.152 + 21.6 k um, for k = 0 to 8. The final DEF of ``route_q`` has
+x = 6.152 + 21.6 k um, for k = 0 to 8. The final DEF of ``release_4`` has
 exactly these straps.
 
 The chip grid's bumps stand about 50 um apart for each rail, and each must
@@ -217,7 +215,7 @@ analysed again.
 * The static drop limit is 3% of the supply per rail at SS, measured from
   the feed points. The chip grid's own drop to the bumps adds to it and is
   the top level's share.
-* ``route_q`` has 2.54% (16.0 mV) on VDD and 2.49% (15.7 mV) on VSS, both
+* ``release_4`` has 2.54% (16.0 mV) on VDD and 2.49% (15.7 mV) on VSS, both
   worst at ``u_tbl_cross_a``, with the grid of commit 9dfebfa (the grid
   script has not changed since).
   ``release_1`` had 10.18% and 7.90% with the grid of commit f4f8171.
@@ -225,11 +223,11 @@ analysed again.
 Routing layers and keep-outs
 ----------------------------
 
-* Signals route on M2 to M7. In ``route_q`` they took 470 mm of wire:
+* Signals route on M2 to M7. In ``release_4`` they took 470 mm of wire:
   127.6 mm on M2, 205.5 on M3, 79.5 on M4, 33.5 on M5, 23.1 on M6 and 0.9 on
   M7, and none above M7.
 * The global route asks for M4 to M7 on clock nets, but the range held the
-  upper tree only. In the final DEF of ``route_q`` the 49 clock nets whose
+  upper tree only. In the final DEF of ``release_4`` the 49 clock nets whose
   every load is a clock buffer or inverter (2.9 mm) lie 98.6% on M4 to M7,
   and the 363 clock nets that reach a register, clock gate or macro clock
   pin (14.5 mm) lie 78.5% on M2 and M3. (The figures of ``route_p``, 69
@@ -263,7 +261,7 @@ instance                macro                  size (um)      lower left (um)   
 ``u_cov_b``             ``fakeram7_128x64``    16.72 x 21.60  (67.770, 2.160)     R0     clk_qtr
 ======================= ====================== ============== =================== ====== ==========================
 
-The places are those of ``route_q``, the same as in ``route_p`` and
+The places are those of ``release_4``, the same as in ``route_p`` and
 ``release_1``. In the
 layout each instance is ``u_macro`` inside the wrapper named above.
 The kit gives these macros a typical Liberty view only and no layout, which
@@ -291,7 +289,7 @@ dividers and ``pclk`` to the ``clk_smp`` pin, so every chain shifts on
 functional mode each chain belongs to one clock:
 
 ========= ============ ================================ ==================
-chains    func clock   flops per chain (``route_q``)    inverting chains
+chains    func clock   flops per chain (``release_4``)    inverting chains
 ========= ============ ================================ ==================
 0 to 4    ``clk_half`` 568, 568, 568, 568, 565          4
 5 to 9    ``clk_qtr``  580, 579, 579, 579, 579          6, 7, 8, 9
@@ -300,12 +298,12 @@ chains    func clock   flops per chain (``route_q``)    inverting chains
 ========= ============ ================================ ==================
 
 The lengths are those reported by scan stitching in the placement log of
-``route_q`` (``release_3``'s placement), 8,877 flops in all, the same as in
-``route_p``. An inverting chain returns its input
+``release_4`` (placement identical to ``release_3``'s), 8,877 flops in
+all, the same as in ``route_p``. An inverting chain returns its input
 inverted at ``scan_out``. The polarity follows from the layout and changes
 between runs (chains 10 to 13 did not invert in ``release_1``). The longest
 chain takes 613 shift cycles, 6.13 us at 100 MHz. The scan shift simulation
-of ``route_q`` shifted a pattern through all 16 chains of the final netlist
+of ``release_4`` shifted a pattern through all 16 chains of the final netlist
 at 10 ns with both resets asserted, and every chain returned it.
 
 Only the shift is constrained. A capture cycle (``test_mode`` at 1 and
@@ -315,27 +313,27 @@ generated.
 Open items
 ----------
 
-Each of these stands in the README's open list with its figure. The
-sign-off pending list is empty.
+Each of these stands in the README's open list with its figure. None is
+part of the sign-off, and the sign-off pending list is empty.
 
 ========================================== ================================= ======================
 item                                       figure                            run
 ========================================== ================================= ======================
-sign-off from a clean checkout             ``release_3``: SIGNOFF FAIL;      ``release_3``;
-                                           the trial ``route_q`` with its    ``route_q``
-                                           fixes: SIGNOFF PASS, not a clean
-                                           checkout
 ``pready`` while ``presetn`` is asserted   stays high until the next         RTL of commit 2d11bcc
                                            ``pclk`` edge
-cell count                                 90,286 against the plan's 50,000  ``route_q``
+cell count                                 90,286 against the plan's 50,000  ``release_4``
+timing margins                             setup +2.5 ps at SS, hold +3.3    ``release_4``
+                                           ps at FF, worst over both modes
 ========================================== ================================= ======================
 
 ``release_3``'s misses (slew at the ``pclk`` input of the APB clock mux,
 hold on the reset synchronizer's second stage behind an ECO clock buffer,
 clock slew at TT on the ``u_apb.prdata`` leaf, and the views' boundary
 difference on ``scan_in`` to ``clk_smp`` hold) each pass in ``route_q``
-(README, section *Status*; record *Trial run route_q*). Its margins are
-thin: setup +2.5 ps at SS and hold +3.3 ps at FF, worst over both modes.
+and ``release_4`` (README, section *Status*; records *Trial run route_q*
+and *Release run release_4*). Hold inside a block can read a few ps worse
+in flat top-level timing than in the block alone, so the top level should
+time the block's hold paths flat where its margin matters.
 
 The corner spacing misses between nets that the ECO stage routed again and
 held nets (``eco_p3``, ``eco_p4``) are closed: in ``release_3`` the stage
@@ -354,7 +352,7 @@ For the hand-over itself:
   that corner's insertion, and the pin order), ``make views-check`` reads
   each view with its consumer tool, and ``make views-boundary`` compares
   each model's port timing with flat timing of the netlist.
-* On ``route_q`` the views were built and read by ``make
+* On ``release_4`` the views were built and read by ``make
   signoff-checks`` without an error, and every model agreed with flat
   timing within 5 ps in both modes at SS, TT and FF (``scan_in`` to
   ``clk_smp`` hold at SS in func, the interface that missed in
