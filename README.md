@@ -50,9 +50,10 @@ The release bars compare the run's figures with the committed record,
 `runs/signoff.csv`, which the trial `route_q` wrote (`--record`). The
 release run rebuilt `route_q`'s layout exactly: its placement database has
 the checksum of `release_3`'s, its tree, global route and detailed route
-databases those of `route_q`, and every figure of its sign-off report and own checks equals `route_q`'s (record `runs/release_4.rst`). Its figures in the targets table
-below are therefore also `route_q`'s, and the picture above is drawn from
-the release run.
+databases those of `route_q`, and every figure of its sign-off report and
+own checks equals `route_q`'s (record `runs/release_4.rst`). Its figures
+in the targets table below are therefore also `route_q`'s, and the picture
+above is drawn from the release run.
 
 How the block came there: the clean-checkout run `release_3` (commit
 60cae7b, record `runs/release_3.rst`) ended in SIGNOFF FAIL with three
@@ -115,16 +116,15 @@ Closed:
   +26.2 ps, clk_qtr +316.9 ps against -42, -83 and -167 ps, in the trial
   `place_m60` (record `runs/place_margin.rst`) and again in `release_3` and
   `release_4`, whose placement databases are identical.
-* CI (`.ci/run`, `make -j2 ci`) on a clean clone with an empty HOME: exit 0
-  in 1,084 s at commit 60cae7b, beside synthesis and placement of
-  `release_3`, in 873 s at e4cd9d3, beside its ECO stage, and in 1,049 s
-  at db67282 alone, 881 s at 0316dc6 beside `route_q`'s ECO stage, and
-  1,108 s at b82d2b8 alone (the later commit changes only the README),
-  against
-  the 20-minute aim (773 s at 3db4c79, 814 s at 8410047 (692 s at b3bf674, 1,673 s at
-  336f319). Synthesis sets the time: its technology
-  mapping runs on one core for 6 to 11 minutes, and CI runs it in full
-  because the floorplan check judges the synthesized netlist.
+* CI (`.ci/run`, `make -j2 ci`) on a clean clone with an empty HOME,
+  against the 20-minute aim: exit 0 in 1,059 s at commit 52df0b3 alone
+  (the later commit changes only the README). Earlier: 1,108 s at b82d2b8
+  alone, 881 s at 0316dc6 beside `route_q`'s ECO stage, 1,049 s at
+  db67282 alone, 873 s at e4cd9d3 and 1,084 s at 60cae7b beside
+  `release_3`, and 1,673 s at 336f319 before the aim was met. Synthesis
+  sets the time: its technology mapping runs on one core for 6 to 11
+  minutes, and CI runs it in full because the floorplan check judges the
+  synthesized netlist.
 * SIGNOFF PASS of `dpd` in func and shift at SS, TT and FF from one
   clean-checkout `make signoff` (`release_4`, commit 1405b5c, above):
   no overflow and no router violation (detailed route 1 h 21 min on 12
