@@ -177,7 +177,6 @@ module dpd_solver #(
   // SEQUENCE REGISTERS
   logic [1:0] step;
   logic       hold_active;
-  logic       build_waiting;
   logic       sw_build;
   logic       search_pending;
   logic [4:0] lag_candidate;
@@ -194,9 +193,14 @@ module dpd_solver #(
   logic       start_build;
   logic       stop;
   logic       entry_write;
+  logic       build_wait;
 
-  assign busy = (state != S_IDLE) || swap_pending || hold_active;
-  assign stop = !enable && !sw_build && state != S_IDLE && state != S_HOLD;
+  assign busy = (state != S_IDLE) || swap_pending;
+  assign stop = !enable && !sw_build && state != S_IDLE;
+
+  // The loop builds only once the page it builds is idle for good. A swap that
+  // lands raises hold_active a cycle later, so the landing itself also waits.
+  assign build_wait = hold_active || landing || swap_pending;
 
   // SOFTWARE DECODE
   logic       is_swap;
@@ -251,7 +255,6 @@ module dpd_solver #(
       state           <= S_IDLE;
       step            <= 2'd0;
       hold_active     <= 1'b0;
-      build_waiting   <= 1'b0;
       sw_build        <= 1'b0;
       search_pending  <= 1'b0;
       delay_valid     <= 1'b0;
@@ -281,9 +284,8 @@ module dpd_solver #(
         hold_active <= 1'b0;
 
       if (stop) begin
-        state         <= hold_active ? S_HOLD : S_IDLE;
-        step          <= 2'd0;
-        build_waiting <= 1'b0;
+        state <= S_IDLE;
+        step  <= 2'd0;
       end else begin
         case (state)
           S_IDLE: begin
@@ -291,8 +293,6 @@ module dpd_solver #(
               state       <= S_SEARCH;
               step        <= 2'd0;
               delay_valid <= 1'b0;
-            end else if (hold_active) begin
-              state <= S_HOLD;
             end else if (sw_accept && is_build) begin
               state    <= S_BUILD;
               step     <= 2'd0;
@@ -301,18 +301,9 @@ module dpd_solver #(
           end
 
           S_HOLD: begin
-            if (!enable) begin
-              build_waiting <= 1'b0;
-              if (!hold_active)
-                state <= S_IDLE;
-            end else if (!build_waiting) begin
-              state       <= S_SEARCH;
-              step        <= 2'd0;
-              delay_valid <= 1'b0;
-            end else if (!hold_active) begin
-              state         <= S_BUILD;
-              step          <= 2'd0;
-              build_waiting <= 1'b0;
+            if (!build_wait) begin
+              state <= S_BUILD;
+              step  <= 2'd0;
             end
           end
 
@@ -385,12 +376,7 @@ module dpd_solver #(
             step <= 2'd1;
             if (step != 2'd0 && prog_done) begin
               step <= 2'd0;
-              if (hold_active) begin
-                state         <= S_HOLD;
-                build_waiting <= 1'b1;
-              end else begin
-                state <= S_BUILD;
-              end
+              state <= build_wait ? S_HOLD : S_BUILD;
             end
           end
 

@@ -4,7 +4,6 @@ module dpd_solver_props (
   input logic        rst,
   input logic [3:0]  state,
   input logic        delay_valid,
-  input logic        build_waiting,
   input logic        sw_build,
   input logic        sw_tbl_write_a,
   input logic        sw_tbl_write_b,
@@ -51,7 +50,7 @@ module dpd_solver_props (
       acc_delay_valid:    assert (state != S_ACC || delay_valid);
       update_delay_valid: assert ((state != S_UPDATE && state != S_SWAP) || delay_valid);
       build_delay_valid:  assert (state != S_BUILD || sw_build || delay_valid);
-      waiting_in_hold:    assert (!build_waiting || (state == S_HOLD && delay_valid));
+      hold_delay_valid:   assert (state != S_HOLD || delay_valid);
       sw_build_in_build:  assert (!sw_build || state == S_BUILD);
     end
   end
