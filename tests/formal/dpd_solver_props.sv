@@ -19,6 +19,11 @@ module dpd_solver_props (
   input logic        cap_req,
   input logic        cap_done,
   input logic        cap_done_q,
+  input logic        swap_req,
+  input logic        swap_ack,
+  input logic        swap_ack_q,
+  input logic        swap_ack_seen,
+  input logic        swap_pending,
   input logic [1:0]  step
 );
 
@@ -116,6 +121,31 @@ module dpd_solver_props (
       if (cap_req != $past(cap_req)) begin
         capture_on_idle: assert ($past(corr_ack_q) == $past(search_req ^ acc_req) && $past(cap_done_q) == $past(cap_req));
       end
+    end
+  end
+
+  // SWAP BEFORE BUILD
+  // The swap unit acknowledges only an outstanding request. The loop's own
+  // build then never runs while a swap is pending, so no swap lands while
+  // the loop writes a table.
+  always @(posedge clk) begin
+    if (started && !rst && $past(rst)) begin
+      assume (!swap_ack);
+    end else if (started && !rst && swap_ack != $past(swap_ack)) begin
+      assume ($past(swap_ack) != $past(swap_req));
+    end
+  end
+
+  always @* begin
+    if (rst)
+      assume (!swap_ack);
+  end
+
+  always @* begin
+    if (started && !rst) begin
+      build_no_swap:    assert (state != S_BUILD || sw_build || !swap_pending);
+      swap_ack_settled: assert (swap_ack_seen != swap_req || (swap_ack_q == swap_req && swap_ack == swap_req));
+      swap_ack_passed:  assert (swap_ack_q != swap_req || swap_ack == swap_req);
     end
   end
 
