@@ -198,9 +198,9 @@ module dpd_solver #(
   assign busy = (state != S_IDLE) || swap_pending;
   assign stop = !enable && !sw_build && state != S_IDLE;
 
-  // The loop builds only once the page it builds is idle for good. A swap that
-  // lands raises hold_active a cycle later, so the landing itself also waits.
-  assign build_wait = hold_active || landing || swap_pending;
+  // The loop builds only with no swap pending and outside the hold, so it
+  // builds the page that stays idle. swap_pending lasts until hold_active rises.
+  assign build_wait = hold_active || swap_pending;
 
   // SOFTWARE DECODE
   logic       is_swap;
