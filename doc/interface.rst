@@ -101,11 +101,12 @@ offset  name              type reset        fields
                                             3 cross B). [9:8] ``TERM`` (own: 0 ``G0``, 1 ``G1``, 2 ``G2``;
                                             cross: 0)
 0x030   ``TBL_DATA``      WO                ``{I[15:0], Q[15:0]}`` of one gain, written to the idle page
-0x034   ``SEARCH_MIN``    RW   0x00010000   search acceptance threshold on ``M >> 8``
+0x034   ``SEARCH_MIN``    RW   0x00010000   search acceptance threshold on ``M >> 8``, unsigned
 0x038   ``MU``            RW   2            [3:0] averaging shift
-0x03C   ``DIAG_LOAD``     RW   0x00000400   diagonal load, Q.16
-0x040   ``PIVOT_FLOOR``   RW   0x00000100   smallest accepted pivot, Q.16
-0x044   ``POWER_MIN``     RW   0x00001000   smallest accepted own order-1 feedback power ``R_00``, Q.16
+0x03C   ``DIAG_LOAD``     RW   0x00000400   diagonal load, unsigned Q.16
+0x040   ``PIVOT_FLOOR``   RW   0x00000100   smallest accepted pivot, unsigned Q.16
+0x044   ``POWER_MIN``     RW   0x00001000   smallest accepted own order-1 feedback power ``R_00``,
+                                            unsigned Q.16
 0x048   ``FB_GAIN_A``     RW   0x40000000   ``{I, Q}`` feedback normalisation gain of branch A, Q2.14
 0x04C   ``FB_GAIN_B``     RW   0x40000000   same for branch B
 0x050   ``ERR_COUNT_A``   RW   0            [15:0] rejected updates of branch A, saturating. A write clears
@@ -129,8 +130,11 @@ Weights exist for ``k < K``, and the addresses of higher ``k`` are unmapped.
 ``WEIGHT_*_I[0]`` resets to 0x100000 (unity) and every other weight to 0.
 
 ``STATUS.STATE`` codes: 0 idle, 1 search, 2 accumulate, 3 update, 4 build, 5
-swap, 6 hold after a swap. ``BUSY`` is high when the state is not idle or a
-swap is pending.
+swap, 6 the loop's wait before a build (the hold after a swap, or a pending
+swap). State 6 occurs only while the loop is enabled. ``BUSY`` is high when
+the state is not idle or a swap is pending. A pending software swap leaves
+``STATE`` at 0 with ``SWAP_PENDING`` 1, ``STATE`` stays 0 after it lands, and
+a software build shows 4.
 
 Where requests meet
 -------------------
@@ -140,9 +144,13 @@ Loop and software
 
 * Software table writes (``TBL_DATA``), builds (``BUILD_CMD``), swaps
   (``SWAP_CMD``) and weight writes are refused while ``CTRL.ENABLE`` is 1 or
-  ``STATUS.BUSY`` is 1. The loop's own builds and software's therefore never
-  overlap, and a software swap never meets a table write. Software waits for
-  ``BUSY`` low after a build before it requests the swap.
+  ``STATUS.BUSY`` is 1. ``BUSY`` is high during every build and while a swap
+  is pending. A software build runs to its end even if ``ENABLE`` is set
+  meanwhile, and the loop starts after it. The loop builds only while no swap
+  is pending and waits in ``STATE`` 6 for a software swap requested before it
+  was enabled. The loop's own builds and software's therefore never overlap,
+  and a software swap never meets a table write. Software waits for ``BUSY``
+  low after a build before it requests the swap.
 * ``SWAP_CMD`` with target 3 is refused. A ``TBL_ADDR`` whose ``TABLE`` and
   ``TERM`` do not name an existing table is accepted, but a ``TBL_DATA`` write
   to it is refused.
@@ -155,9 +163,19 @@ Loop and software
   ``BUSY`` low for a consistent pair.
 * A swap request lands on one sample for both branches. A second request is
   not issued before the first has landed.
-* Writing ``CTRL.ENABLE`` to 0 stops the loop at once. A swap already
-  requested still lands. ``CTRL.SEARCH`` with the loop stopped is remembered
-  and served when it starts, which runs a search anyway.
+* Writing ``CTRL.ENABLE`` to 0 stops the loop at once, a wait in ``STATE`` 6
+  included. A swap already requested still lands. With ``ENABLE`` at 0, no
+  swap pending and no software build running, ``STATE`` and ``BUSY`` read 0,
+  also within 512 valid samples of a swap, so the software writes above are
+  accepted then. ``CTRL.SEARCH`` with the loop stopped is remembered and
+  served when the loop starts, which runs a search anyway.
+* A write of ``SEARCH_MIN`` or ``POWER_MIN`` while the loop runs applies from
+  the next search or accumulation window, and the one in progress may use
+  either value. ``MU``, ``DIAG_LOAD`` and ``PIVOT_FLOOR`` are read at every
+  step of an update, and ``FB_GAIN_A`` and ``FB_GAIN_B`` at every product of
+  an accumulation. A write of one of these applies from the next update or
+  window, and the one in progress can use the old value for some steps and
+  the new value for the rest.
 * ``ALIGN``, ``SWAP_OFFSET`` and ``CAP_OFFSET`` are read by ``clk_smp`` at
   every sample, from ``clk_smp`` copies that follow them one cycle later,
   and the registered alignment flags follow the copies one cycle later
@@ -165,11 +183,15 @@ Loop and software
 * A write of ``ERR_COUNT_A`` or ``ERR_COUNT_B`` in the ``clk_qtr`` cycle in
   which the solver counts a rejection of that branch clears the count, and
   that rejection is not counted.
-* A ``STATUS`` read that meets a swap landing returns each of ``PAGE`` and
-  ``SWAP_PENDING`` from before or after it, and the order is free.
+* A ``STATUS`` read that meets a swap landing returns each of ``PAGE``,
+  ``SWAP_PENDING`` and ``BUSY`` from before or after it, and the order is
+  free. ``BUSY`` follows the landing by up to two ``clk_qtr`` cycles, so it
+  can read 1 with ``STATE`` 0 and ``SWAP_PENDING`` 0.
 * ``SAMPLE_COUNT``, ``SWAP_COUNT``, ``SWAP_SAMPLE`` and ``WINDOW_COUNT``
   return their value at the ``clk_qtr`` edge that performs the read, never a
   mix of two values, because their clocks are synchronous to ``clk_qtr``.
+  ``SAMPLE_COUNT`` then counts the valid samples that the transmit port
+  register took on the ``clk_smp`` edges before that edge.
 
 Gain tables
 ~~~~~~~~~~~
@@ -192,8 +214,12 @@ page 1                       own page 1, and the page 1 half of   the mirror ima
                              cross and tap-2 words
 ============================ ==================================== ==========================================
 
-After a swap the loop leaves the freed page alone for 512 valid samples, and
-samples already in flight finish their reads within 4 cycles.
+After a swap the loop leaves the freed page alone for 512 valid samples.
+Software may write it as soon as ``BUSY`` is low. The samples in flight
+finish their table reads within 4 ``clk_smp`` cycles of the landing. A
+software write is accepted two ``clk_qtr`` cycles after the landing at the
+earliest, and lands at least 26.7 ns after its setup edge, so it cannot
+disturb them.
 
 Resets and transfers
 ~~~~~~~~~~~~~~~~~~~~
@@ -214,13 +240,13 @@ event                              outcome
 qtr access taken while the core is ends at once with 0 and ``PSLVERR`` and has no effect. The core
 seen in reset                      is seen ready at the take edge when its reset ended before the
                                    ``pclk`` edge that precedes the setup edge
-``rst_n`` falls before the qtr     the write is not performed, and the transfer ends with
-side performs a write              ``PSLVERR`` once the core is seen in reset
-``rst_n`` falls after the qtr side the write is performed. The transfer ends OKAY when a ``pclk``
-performs a write                   edge lies between the ``clk_qtr`` rise that performed it and the
+``rst_n`` falls before the qtr     the access is not performed, and the transfer ends with 0 and
+side performs a read or write      ``PSLVERR`` once the core is seen in reset
+``rst_n`` falls after the qtr side the access is performed. The transfer ends OKAY when a ``pclk``
+performs a read or write           edge lies between the ``clk_qtr`` rise that performed it and the
                                    fall of ``rst_n``, that is when ``rst_n`` falls after the third
-                                   ``pclk`` edge after the setup edge, and otherwise with
-                                   ``PSLVERR``
+                                   ``pclk`` edge after the setup edge, and otherwise with 0 and
+                                   ``PSLVERR``. A read that ends OKAY returns its data
 register written just before       holds its reset value after the release, whatever the response
 ``rst_n``
 ``TBL_DATA`` written just before   a performed write keeps its gain in the idle page, whatever the

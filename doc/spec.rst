@@ -179,9 +179,11 @@ loads the DAC port register with that output::
 
 ``u`` is the 14-bit output (28 bits packed), ``f`` the 12-bit feedback (24
 bits packed). ``D`` is the loop delay for accumulation windows and 0 for
-delay-search windows. Invalid slots are captured as the zero samples they
-are. ``D = 0`` means that the feedback port register sees the DAC value one
-edge after the DAC port register has driven it.
+delay-search windows. ``D = 0`` means that the feedback port register sees
+the DAC value one edge after the DAC port register has driven it. An invalid
+slot is captured like any other. Its DAC output is zero at ``TAPS = 1``, and
+above that it carries the earlier taps (``sat(rnd(P1[n-1] + P2[n-2], 12), 14)``
+at ``TAPS = 3``).
 
 Each branch has one ``fakeram_256x128``. Output samples fill words 0 to 127
 and feedback samples words 128 to 255, four per word, slot ``4w + j`` in
@@ -211,7 +213,13 @@ update runs until a search is accepted. A search without signal therefore
 never yields a delay.
 
 A search runs when the loop is enabled, when software requests one, and
-whenever the delay is invalid. Enabling the loop marks the delay invalid.
+whenever the delay is invalid. Enabling the loop (a write that changes
+``ENABLE`` from 0 to 1) marks the delay invalid. A write of 1 while
+``ENABLE`` is 1 does not enable the loop again.
+
+A search that software requests while the delay is valid leaves
+``DELAY_VALID`` and ``LOOP_DELAY`` as they are until a search is accepted,
+which replaces them. Until then the searches repeat and nothing else runs.
 
 Basis functions
 ~~~~~~~~~~~~~~~
@@ -306,7 +314,8 @@ columns of ``A`` are zero except the load, so their pivots equal
 to adapt, which the reset values do.
 
 Weights reset to the bypass set: ``w_0 = (2^20, 0)`` and all others zero.
-Software can read them at any time and write them while the loop is stopped.
+Software can read them at any time and write them while the loop is stopped
+and ``STATUS.BUSY`` is low.
 
 Table build
 ~~~~~~~~~~~
@@ -334,17 +343,37 @@ The solver also sequences the loop. Once enabled it runs:
    entries. A search request, or a delay that is not valid, sends the loop
    back to step 1 first.
 #. Update. Check, factor and solve each branch, average the weights and build
-   the idle page of all tables.
+   the idle page of all tables, after a wait where the rules below ask for
+   one.
 #. Swap. At least one ``clk_qtr`` cycle after the last table write, request a
    swap to the idle page of both branches, and wait until it lands. Then go
    to step 2.
 
-The update, from the last entry to the swap request, takes at most 4,096
-``clk_qtr`` cycles at any ``TAPS``. The idle page is never written again
-until 512 valid samples have passed since the swap that freed it. Clearing
-``CTRL.ENABLE`` stops the sequence at once and abandons the capture or
-accumulation in progress. A swap already requested still lands, and
-``STATUS.BUSY`` stays high until it has.
+A search request made before a search's capture is armed is served by that
+search. One made later runs another search after it.
+
+Without a wait, the update from the last entry to the swap request takes at
+most 4,096 ``clk_qtr`` cycles at ``TAPS = 1`` or 2, and at most 8,192 at
+``TAPS = 3``.
+
+The loop writes a freed page no sooner than 512 valid samples after the swap
+that freed it, whether that swap was its own or a software swap. It also
+builds only while no swap is pending. A software swap requested before the
+loop was enabled can still be pending when the update ends. When the update
+ends inside the hold after a swap or with a swap pending, the loop waits in
+``STATUS.STATE`` 6 until the swap has landed and 512 valid samples have
+passed since. It then builds the page that is idle after that landing, and
+its own swap activates the page it built. Software cannot request a swap
+while ``ENABLE`` is 1, so no swap lands during the loop's build.
+
+Clearing ``CTRL.ENABLE`` stops the sequence at once, a wait in ``STATE`` 6
+included. A build that the stop cuts short leaves the idle page partly
+rebuilt. A capture already armed, and a search or accumulation that the
+correlator has started, run to their end and their results are discarded.
+``ACC_CYCLES`` then reports such an accumulation (512 x entries) while
+``WINDOW_COUNT`` stays unchanged, and the first capture after the next
+enabling waits until they have ended. A swap already requested still lands,
+and ``STATUS.BUSY`` stays high until it has.
 
 Software table build
 ~~~~~~~~~~~~~~~~~~~~
@@ -363,15 +392,25 @@ that it needs, in ``clk_smp`` cycles after the event named:
 ========================================= ==================================
 step                                      bound
 ========================================= ==================================
+search capture armed, after ``ENABLE``     at most 64
 capture done, after the start sample       at most 512 + 32 + 64
 search done, after capture done            at most 34,000
 accumulation done, after capture done      at most 1,024 x entries + 256
-swap request, after accumulation done      at most 16,384
+swap request, after accumulation done      at most 16,384 (32,768 at
+                                           ``TAPS = 3``)
 next capture armed, after a swap lands     at most 64
 ========================================= ==================================
 
+The first capture counts from the ``clk_qtr`` edge that performs the write
+that sets ``ENABLE``, or from the end of a software build or of an operation that a stop
+left running, whichever is later. The swap request counts from accumulation
+done or from the 512th valid sample after the last swap to land, whichever is
+later. That swap can be a software swap that was still pending when the
+accumulation ended.
+
 With ``ALIGN = 16``, ``CAP_OFFSET = 2048`` and ``SWAP_OFFSET = 65000``, one
-update takes exactly one period of 65,536 samples at full valid rate.
+update takes exactly one period of 65,536 samples at full valid rate and
+``TAPS = 1``.
 
 Memories
 --------
