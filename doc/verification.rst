@@ -29,7 +29,8 @@ the data ports are zero.
 
 A gap pattern with period ``N`` and length ``G`` makes the last ``G`` slots
 of every ``N`` invalid, counted from the slot at which the pattern is set.
-``N = 0`` means every slot is valid.
+``N = 0`` means every slot is valid, and ``G = N`` holds transmit idle until
+the next pattern.
 
 PA model
 --------
@@ -180,8 +181,22 @@ run (``+test=``)             what it shows
 ``registers``                The register map, reset values, error responses and refused writes.
 ``saturation``               Software tables at full scale, so the output saturates in both
                              directions.
-``build``                    Software weights, a software build and a swap, checking the table
-                             build against the model.
+``build``                    Software weights, builds and swaps, checking the table build against
+                             the model. Then a swap with ``ALIGN = 0`` and the loop never enabled,
+                             with transmit idle (``G = N``) from 100 samples after the landing.
+                             Within the hold ``STATUS`` reads idle, and ``TBL_DATA`` and a build
+                             are taken. A swap to page 1 is taken and stays pending, which holds
+                             ``BUSY`` and refuses a further ``TBL_DATA``. Both pages now hold
+                             tables of the same weights. ``ALIGN`` and ``SWAP_OFFSET`` writes move
+                             that swap ahead, transmit resumes, and the loop is enabled with the
+                             swap still pending. Further writes move it past the loop's update,
+                             which waits in state 6 for the landing and the hold after it, then
+                             builds page 0 and swaps to it. Every output after that swap comes
+                             from the loop's new weights. Last, transmit stops 200 samples after
+                             the loop's next swap and ``ENABLE`` is cleared, both within its hold.
+                             ``STATUS`` reads idle at once, and a weight, ``TBL_DATA``,
+                             ``BUILD_CMD`` and ``SWAP_CMD`` write are taken. The swap stays
+                             pending, which again holds ``BUSY`` and refuses ``TBL_DATA``.
 ============================ ========================================================================
 
 Where requests meet
@@ -205,6 +220,10 @@ idle page writes in page 0 and page 1      every DAC output of ``phases``, ``bui
                                            and the learning runs
 swap landing on one sample, ``ENABLE``     ``phases`` (one sample, offsets), ``muted`` and ``registers``
 cleared, ``ALIGN`` and offsets             (``ENABLE`` cleared), ``delays`` (``SEARCH`` with ``ENABLE``)
+software access within the hold after a    ``build``, after a software swap and after a loop swap, with
+swap, ``ENABLE`` cleared within it         transmit idle so that the hold never ends
+an update that meets a pending software    ``build``, which also moves the pending swap by ``SWAP_OFFSET``
+swap                                       and ``ALIGN`` and across an idle stretch of transmit
 ``rst_n`` during a write, core-ready rule  ``core_reset`` (``APB_CUT``, rules in *Scripts*)
 register and ``TBL_DATA`` after ``rst_n``  ``core_reset``, all three outcomes for ``TBL_DATA``
 ``presetn`` during a transfer, first       ``apb_reset``, and the ``pready`` check in every run

@@ -63,6 +63,9 @@ class Script:
         self.block = None
         self.low = self.high = PRE_STREAM
         self.announced = 0
+        # A later ALIGN or SWAP_OFFSET write moves a pending software swap, so
+        # while this is set its landing is not announced yet.
+        self.swap_moves = False
         self.epochs = []
         self.command("SEED", *seeds)
         self.command("AMP", *amps)
@@ -115,8 +118,7 @@ class Script:
         slot = self._stream_slot()
         if slot is None:
             raise m.ModelError("gap pattern must be set on a known slot")
-        self.block._check_write("gaps", slot, slot)
-        self.block.stream.set_gaps(slot, period, length)
+        self.block.set_gaps(slot, period, length)
         self.command("GAPS", period, length)
 
     def stop(self):
@@ -153,8 +155,10 @@ class Script:
     def _landings(self):
         block = self._model()
         done = [(s, n, t, src) for s, n, t, src in block.swap_log]
+        if self.swap_moves:
+            return done
         pending = sorted((e.low, e.info["sample"], e.info["target"], e.info["source"])
-                         for e in block.pending if e.kind == "landed")
+                         for e in block.pending if e.kind == "landed" and e.info["sample"] is not None)
         return done + pending
 
     def _announce(self, limit):
@@ -389,6 +393,11 @@ def settle(s):
     s.wait(s.high)
 
 
+def step_past(s):
+    """Wait one slot beyond the cursor, so that a read follows the effect of the last write."""
+    s.wait(s.high + 1)
+
+
 def poll_idle(s):
     block = s._model()
     block.advance(max([s.high] + [e.low for e in block.pending if e.kind == "landed"]))
@@ -419,9 +428,35 @@ def software_swap(s, target, align=10):
     poll_idle(s)
 
 
-def polynomial(g0=1.0, g3=0.0, g5=0.0, t1=0.0, t3=0.0, t5=0.0, c1=0.0, c3=0.0):
-    values = (g0, g3, g5, t1, t3, t5, c1, c3)
+def q20_pairs(values):
     return [(int(round(complex(v).real * (1 << 20))), int(round(complex(v).imag * (1 << 20)))) for v in values]
+
+
+def polynomial(g0=1.0, g3=0.0, g5=0.0, t1=0.0, t3=0.0, t5=0.0, c1=0.0, c3=0.0):
+    return q20_pairs((g0, g3, g5, t1, t3, t5, c1, c3))
+
+
+def own_and_cross(g0, g3, g5, c1, c3):
+    """Exactly K weights: tap 0 and the cross term, every further tap zero."""
+    return q20_pairs((g0, g3, g5) + (0, 0, 0) * (m.TAPS - 1) + (c1, c3))
+
+
+def status_word(page, pending=0, busy=0, delay=None, state=0):
+    word = page | (pending << 2) | (busy << 3) | (state << 16)
+    if delay is not None:
+        word |= 0x10 | (delay << 8)
+    return word
+
+
+def gap_start(s):
+    """First slot of the next invalid stretch after the cursor."""
+    block = s.block
+    slot = s.high + 1
+    block.stream.extend(slot + 1)
+    while not (block.stream.valid[slot - 1] and not block.stream.valid[slot]):
+        slot += 1
+        block.stream.extend(slot + 1)
+    return slot
 
 
 # RUNS
@@ -513,12 +548,7 @@ def run_phases():
         settle(s)
         # Issue the request at the start of an invalid stretch, so that it is
         # raised before the next aligned valid sample whatever the APB timing.
-        slot = s.high + 1
-        block.stream.extend(slot + 1)
-        while not (block.stream.valid[slot - 1] and not block.stream.valid[slot]):
-            slot += 1
-            block.stream.extend(slot + 1)
-        s.wait(slot)
+        s.wait(gap_start(s))
         s.write(m.SWAP_CMD, target, 0)
         poll_idle(s)
         landing = block.swap_log[-1]
@@ -859,8 +889,9 @@ def run_saturation():
 
 
 def run_build():
-    s = Script("build", amps=(1400, 1300))
+    s = Script("build", amps=(1400, 1300), delay=6)
     s.start()
+    block = s.block
     s.wait(32)
     first = (polynomial(1.02 - 0.03j, 0.31 + 0.05j, -0.12 + 0.02j, 0.04 - 0.01j, -0.02j, 0.01, -0.022, 0.004j),
              polynomial(0.97 + 0.02j, 0.26 - 0.04j, 0.09, -0.03 + 0.02j, 0.015, -0.005j, 0.018 + 0.01j, -0.003))
@@ -877,6 +908,109 @@ def run_build():
     s.read(m.STATUS)
     s.wait(s.high + 1200)
     s.read(m.SWAP_COUNT, 2)
+
+    # swap with ALIGN = 0, requested at the start of a gap
+    settle(s)
+    s.gaps(1024, 768)
+    software_build(s, own_and_cross(1.05 - 0.02j, 0.2 + 0.04j, -0.05, 0.02, -0.01j),
+                   own_and_cross(0.96 + 0.03j, 0.15, 0.03j, -0.015, 0.005))
+    s.write(m.ALIGN, 0)
+    settle(s)
+    s.wait(gap_start(s))
+    s.write(m.SWAP_CMD, m.PAGE0, 0)
+    landing = block.swap_event.low
+
+    # transmit idle 100 valid samples after the landing, so the hold never ends
+    s.wait(landing + 100)
+    s.gaps(1, 1)
+    s.read(m.STATUS, status_word(m.PAGE0))
+    s.write(m.TBL_ADDR, (0 << 8) | (2 << 6) | 17, 0)
+    s.write(m.TBL_DATA, gain_word(q14(0.02), q14(-0.01)), 0)
+    s.write(m.BUILD_CMD, 1, 0)
+    poll_idle(s)
+    start_tables = block.tables.page_arrays(m.PAGE1)
+    s.write(m.SWAP_CMD, m.PAGE1, 0)
+    step_past(s)
+    s.read(m.STATUS, status_word(m.PAGE0, pending=1, busy=1))
+    s.write(m.TBL_DATA, gain_word(q14(0.03), 0), 1)
+
+    # The swap to page 1 stays pending while the loop starts. It is moved
+    # ahead before transmit resumes and again while the loop searches, then
+    # parked for ALIGN = 16 and moved past the update, which must wait for it.
+    s.swap_moves = True
+    s.write(m.ALIGN, 10)
+    s.write(m.SWAP_OFFSET, block.sample_number(s.high) + 900)
+    s.write(m.FB_GAIN_A, FB_GAIN[0])
+    s.write(m.FB_GAIN_B, FB_GAIN[1])
+    s.write(m.MU, 0)
+    settle(s)
+    s.gaps(0, 0)
+    search_start = s.high + 2 * m.APB_SLOTS + m.NEXT_ARM + m.REQUEST_TO_E0 + 32
+    s.write(m.CAP_OFFSET, block.sample_number(search_start))
+    s.write(m.CTRL, 1)
+    settle(s)
+    s.write(m.SWAP_OFFSET, block.sample_number(s.high + 900))
+    settle(s)
+    accumulation_start = search_start + m.CAPTURE_DONE + m.SEARCH_DONE + m.NEXT_ARM + m.REQUEST_TO_E0
+    s.write(m.SWAP_OFFSET, block.sample_number(s.high + 900) + 48 * 1024)
+    s.write(m.ALIGN, 16)
+    s.write(m.CAP_OFFSET, block.sample_number(accumulation_start))
+    s.wait(accumulation_start + 16)
+    update_end = accumulation_start + m.CAPTURE_DONE + m.ACC_DONE + m.SWAP_REQUEST
+    software_landing = update_end + 3 * m.APB_SLOTS
+    s.write(m.SWAP_OFFSET, block.sample_number(software_landing))
+    s.swap_moves = False
+
+    # the next capture placed after the reads that follow the loop's swap
+    loop_landing = software_landing + m.HOLD_SAMPLES + m.SWAP_REQUEST + 2 * m.REQUEST_TO_E0
+    next_start = loop_landing + 1024 + 32 * m.APB_SLOTS
+    s.write(m.CAP_OFFSET, block.sample_number(next_start))
+
+    # the update waits for the software swap and the hold after it
+    s.wait(software_landing - 2 * m.APB_SLOTS)
+    s.read(m.STATUS, status_word(m.PAGE0, pending=1, busy=1, delay=6, state=6))
+    s.wait(software_landing + 16)
+    s.write(m.SWAP_OFFSET, block.sample_number(loop_landing))
+    s.read(m.STATUS, status_word(m.PAGE1, busy=1, delay=6, state=6))
+    s.wait(loop_landing + 1024)
+    s.read(m.SWAP_COUNT, 5)
+    s.read(m.SWAP_SAMPLE, block.sample_number(loop_landing))
+    s.read(m.STATUS, status_word(m.PAGE0, busy=1, delay=6, state=2))
+    read_weights(s, 0)
+    read_weights(s, 1)
+
+    # the run must tell the loop's tables from the start tables
+    landings = [(swap[1], swap[2], swap[3]) for swap in block.swap_log[-2:]]
+    if landings != [(block.sample_number(software_landing), m.PAGE1, "software"),
+                    (block.sample_number(loop_landing), m.PAGE0, "loop")]:
+        raise m.ModelError("build: landings %s" % landings)
+    valid, xs = block.stream.arrays(loop_landing - 1, loop_landing + 1024)
+    start_output = m.sample_path(xs, valid, [start_tables], np.zeros(xs.shape[2], dtype=np.int64))
+    differ = np.count_nonzero(np.any(block.dac(loop_landing, loop_landing + 1024) != start_output, axis=(0, 1)))
+    if differ < 512:
+        raise m.ModelError("build: only %d outputs after the loop's swap tell its tables from the start" % differ)
+
+    # the loop's next swap, then transmit idle and the loop stopped within its hold
+    s.wait(next_start + 16)
+    stop_landing = next_start + m.CAPTURE_DONE + m.ACC_DONE + m.SWAP_REQUEST + m.REQUEST_TO_E0
+    s.write(m.SWAP_OFFSET, block.sample_number(stop_landing))
+    s.write(m.CAP_OFFSET, block.sample_number(stop_landing + 100))
+    s.wait(stop_landing + 200)
+    if block.swap_log[-1][:3] != (stop_landing, block.sample_number(stop_landing), m.PAGE1):
+        raise m.ModelError("build: the loop's second swap did not land on slot %d" % stop_landing)
+    s.stop()
+    s.write(m.CTRL, 0)
+    step_past(s)
+    s.read(m.STATUS, status_word(m.PAGE1, delay=6))
+    s.write(m.WEIGHT_BASE[0] + 8, (1 << 20) // 4, 0)
+    s.write(m.TBL_ADDR, (0 << 8) | (0 << 6) | 9, 0)
+    s.write(m.TBL_DATA, gain_word(q14(0.75), q14(-0.125)), 0)
+    s.write(m.BUILD_CMD, 1, 0)
+    poll_idle(s)
+    s.write(m.SWAP_CMD, m.BYPASS, 0)
+    step_past(s)
+    s.read(m.STATUS, status_word(m.PAGE1, pending=1, busy=1, delay=6))
+    s.write(m.TBL_DATA, gain_word(q14(0.5), 0), 1)
     s.end()
     return s
 

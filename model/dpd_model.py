@@ -19,10 +19,11 @@ CAPTURE_DONE = 512 + 32 + 64
 SEARCH_DONE = 34000
 ACC_SLOTS = 2 * 512 * ENTRIES
 ACC_DONE = ACC_SLOTS + 256
-SWAP_REQUEST = 16384
+SWAP_REQUEST = 16384 if TAPS < 3 else 32768
 NEXT_ARM = 64
 REQUEST_TO_E0 = 16
 HOLD_SAMPLES = 512
+NEVER = 1 << 40
 
 # Registers
 ID = 0x000
@@ -220,6 +221,11 @@ class Stream:
 
     def mark_change(self, slot):
         self._change(slot)
+
+    @property
+    def idle(self):
+        """No valid slot from the last change on."""
+        return self.stopped or (self.gap_period != 0 and self.gap_length >= self.gap_period)
 
     def _slot_valid(self, n):
         if self.stopped:
@@ -579,6 +585,10 @@ class Block:
         self.swap_targets = []
         self.snapshots = [Tables().page_arrays(BYPASS)]
         self.swap_request = None          # (low, high, target, source) of a pending swap
+        self.swap_event = None            # its landing event
+        self.swap_reads = []              # its register uses, renewed when a write moves it
+        self.update_waiting = None        # (low, high) of an update that waits for a software swap
+        self.running_until = -NEVER       # latest end of a software build or of loop work left by a stop
 
         self.pending = []                 # loop events not run yet
         self.event_log = []
@@ -587,7 +597,7 @@ class Block:
         self.sequence = 0
         self.enable_sequence = 0
         self.state_log = [(0, 0, 0)]      # (low, high, STATE) changes
-        self.busy = []                    # [rise low, rise high, fall low, fall high] of software BUSY
+        self.busy = []                    # [rise low, rise high, fall low, fall high] of BUSY with the loop off
         self.swap_log = []                # (slot, sample, target, source)
         self.window_log = []
         self.update_log = []
@@ -614,28 +624,35 @@ class Block:
                     yield n, count
                     count += 1
                 n += 1
-            if self.stream.stopped and n > self.stream.changes[-1] + 1:
+            if self.stream.idle and n > self.stream.changes[-1] + 1:
                 return
 
     def landing(self, low, high, offset, limit=1 << 24):
         """First aligned valid sample at least 16 slots after a request raised in [low, high]."""
+        return self._aligned(low + REQUEST_TO_E0, high + REQUEST_TO_E0, offset, limit)
+
+    def _aligned(self, first, certain, offset, limit=1 << 24):
+        """First aligned valid sample from slot first; one before slot certain may or may not count."""
         align = self.regs[ALIGN] & 0x1F
         mask = (1 << align) - 1
-        for slot, number in self._valid_slots_from(low + REQUEST_TO_E0):
+        for slot, number in self._valid_slots_from(first):
             if (number & mask) == (offset & mask):
-                if slot < high + REQUEST_TO_E0:
-                    raise Ambiguous("aligned sample %d at slot %d lies inside request interval [%d, %d]"
-                                    % (number, slot, low, high))
+                if slot < certain:
+                    raise Ambiguous("aligned sample %d at slot %d lies before slot %d, where the request "
+                                    "is certain" % (number, slot, certain))
                 return slot, number
-            if slot > max(high, 0) + limit:
+            if slot > max(certain, 0) + limit:
                 break
-        raise ModelError("no aligned sample after slot %d" % high)
+        else:
+            if self.stream.idle:
+                return NEVER, None
+        raise ModelError("no aligned sample after slot %d" % certain)
 
     def hold_end(self, land_slot, land_sample):
         for slot, number in self._valid_slots_from(land_slot):
             if number >= land_sample + HOLD_SAMPLES:
                 return slot
-        return 1 << 40
+        return NEVER
 
     # SAMPLE PATH AND FEEDBACK
 
@@ -670,6 +687,26 @@ class Block:
         for b in range(2):
             f[b] = np.array(pa.feedback(lagged, b))
         return u, f
+
+    def set_gaps(self, slot, period, length):
+        """New gap pattern from slot on. A software swap that waits on an idle stream lands on the new one."""
+        event = self.swap_event
+        waiting = event is not None and event.info["sample"] is None and event.info["source"] == "software"
+        if waiting:
+            for entry in self.swap_reads:
+                self.history.remove(entry)
+        self._check_write("gaps", slot, slot)
+        self.stream.set_gaps(slot, period, length)
+        if not waiting:
+            return
+        request_low, request_high = self.swap_request[:2]
+        landing, number = self._aligned(max(request_low + REQUEST_TO_E0, slot),
+                                        max(request_high + REQUEST_TO_E0, slot), self.regs[SWAP_OFFSET])
+        self._swap_reads(request_low, landing, self.sequence)
+        event.low = event.high = landing
+        event.info["sample"] = number
+        event.info["busy"][2:] = [landing, landing + NEXT_ARM]
+        self.pending.sort(key=lambda e: e.low)
 
     def set_pa(self, slot, pa):
         self.pa = pa
@@ -789,9 +826,8 @@ class Block:
         self.acc_cycles = ACC_CYCLES
         self._set_state(event.low, event.high, 3)
 
-        request_high = event.high + SWAP_REQUEST
         for reg in (MU, DIAG_LOAD, PIVOT_FLOOR, POWER_MIN):
-            self._read(reg, event.low, request_high)
+            self._read(reg, event.low, event.high + SWAP_REQUEST)
         rejected = []
         for b in range(2):
             new = solve(entries[b], self.regs[DIAG_LOAD], self.regs[PIVOT_FLOOR], self.regs[POWER_MIN])
@@ -808,11 +844,35 @@ class Block:
                                     rejected=rejected, entries=entries, u=u, f=f,
                                     weights=[list(w) for w in self.weights]))
 
+        self._update_ended(event.low, event.high)
+
+    def _update_ended(self, low, high):
+        """The update ended in [low, high + SWAP_REQUEST]; the build waits for a pending swap and the hold."""
+        if self.swap_request is not None:
+            # a software swap requested before the loop was enabled
+            self._set_state(low, high + SWAP_REQUEST, 6)
+            self.update_waiting = (low, high)
+            return
+        hold = self._last_hold()
+        if hold > low:
+            self._set_state(low, high + SWAP_REQUEST, 6)
+        self._schedule(Event("build", max(low, hold), max(high, hold)))
+
+    def _last_hold(self):
+        """Slot of the 512th valid sample after the last swap."""
+        if not self.swap_log:
+            return -NEVER
+        land_slot, land_sample = self.swap_log[-1][0], self.swap_log[-1][1]
+        return self.hold_end(land_slot, land_sample)
+
+    def _event_build(self, event):
+        request_high = event.high + SWAP_REQUEST
         page = self._page_at(event.low)
         if page != self._page_at(request_high):
             raise Ambiguous("page state changes during the update")
         self._check_hold(event.low)
         target = self._build(page)
+        event.info["page"] = target
         self._request_swap(event.low, request_high, target, "loop")
 
     def _event_landed(self, event):
@@ -845,15 +905,41 @@ class Block:
             raise ModelError("second swap request before the first landed")
         slot, number = self.landing(low, high, self.regs[SWAP_OFFSET])
         sequence = self.sequence if source == "software" else None
-        self._read(ALIGN, low, slot, sequence)
-        self._read(SWAP_OFFSET, low, slot, sequence)
-        self._read("gaps", low, slot, sequence)
+        self._swap_reads(low, slot, sequence)
         self.swap_request = (low, high, target, source)
+        self.swap_event = Event("landed", slot, slot, sample=number, target=target, source=source)
         if source == "loop":
             self._set_state(low, high, 5)
         else:
-            self.busy.append([low, high, slot, None])
-        self._schedule(Event("landed", slot, slot, sample=number, target=target, source=source))
+            self.swap_event.info["busy"] = [low, high, slot, slot + NEXT_ARM]
+            self.busy.append(self.swap_event.info["busy"])
+        self._schedule(self.swap_event)
+
+    def _swap_reads(self, low, slot, sequence):
+        self.swap_reads = []
+        for register in (ALIGN, SWAP_OFFSET, "gaps"):
+            self._read(register, low, slot, sequence)
+            self.swap_reads.append(self.history[-1])
+
+    def _move_swap(self, address, value, low, high):
+        """ALIGN or SWAP_OFFSET written while a software swap is pending, which moves its landing."""
+        event = self.swap_event
+        if event.low < high + REQUEST_TO_E0:
+            raise Ambiguous("swap at slot %d may land before the write in [%d, %d] that moves it"
+                            % (event.low, low, high))
+        for entry in self.swap_reads:
+            self.history.remove(entry)
+        self._check_write(address, low, high)
+        self.regs[address] = value
+        request_low, request_high = self.swap_request[:2]
+        slot, number = self._aligned(max(request_low + REQUEST_TO_E0, low),
+                                     max(request_high, high) + REQUEST_TO_E0, self.regs[SWAP_OFFSET])
+        self._swap_reads(request_low, slot, self.sequence)
+        event.low = event.high = slot
+        event.info["sample"] = number
+        self.pending.sort(key=lambda e: e.low)
+        event.info["busy"][2:] = [slot, slot + NEXT_ARM]
+        return 0
 
     def _land(self, event):
         slot = event.low
@@ -864,13 +950,14 @@ class Block:
         self.snapshots.append(self.tables.page_arrays(target))
         self.swap_log.append((slot, event.info["sample"], target, event.info["source"]))
         self.swap_request = None
-        hold = self.hold_end(slot, event.info["sample"])
-        if event.info["source"] == "loop":
+        self.swap_event = None
+        if event.info["source"] == "loop" and self.enabled:
             self._set_state(slot, slot + NEXT_ARM, 2)
-        else:
-            self._set_state(slot, slot + NEXT_ARM, 6)
-            self._set_state(hold, hold + NEXT_ARM, 0)
-            self.busy[-1][3] = hold + NEXT_ARM
+        if self.update_waiting is not None:
+            low, high = self.update_waiting
+            self.update_waiting = None
+            hold = self.hold_end(slot, event.info["sample"])
+            self._schedule(Event("build", max(low, hold), max(high, hold)))
 
     # SOFTWARE ACCESS
 
@@ -879,8 +966,6 @@ class Block:
         if self.enabled or any(e.kind != "landed" for e in self.pending):
             return 1
         for rise_low, rise_high, fall_low, fall_high in self.busy:
-            if fall_high is None:
-                fall_high = 1 << 40
             if low <= rise_high and rise_low <= high:
                 return None
             if low <= fall_high and fall_low <= high:
@@ -908,6 +993,8 @@ class Block:
             return 0
         if address == CTRL:
             return self._write_ctrl(data, low, high)
+        if address in (ALIGN, SWAP_OFFSET) and self.swap_request is not None and self.swap_request[3] == "software":
+            return self._move_swap(address, data & FIELD_MASKS.get(address, 0xFFFFFFFF), low, high)
         if address in RESET_VALUES:
             self._check_write(address, low, high)
             self.regs[address] = data & FIELD_MASKS.get(address, 0xFFFFFFFF)
@@ -936,9 +1023,9 @@ class Block:
             return 0
         if address == BUILD_CMD:
             page = self._page_at(high)
-            self._check_hold(low)
             self._build(page)
             self.busy.append([low, high, high, high + SWAP_REQUEST])
+            self.running_until = max(self.running_until, high + SWAP_REQUEST)
             self._set_state(low, high, 4)
             self._set_state(low, high + SWAP_REQUEST, 0)
             return 0
@@ -966,6 +1053,8 @@ class Block:
         if data & 2:
             self.search_pending = (low, high)
         if enable and not self.enabled:
+            if self.swap_request is not None and self.swap_request[3] == "loop":
+                raise Ambiguous("loop enabled in [%d, %d] while its last swap is pending" % (low, high))
             # the search that starts the loop serves any remembered request
             self.search_pending = None
             self._check_write(CTRL, low, high)
@@ -974,14 +1063,24 @@ class Block:
             self.enable_log.append((low, high))
             self.enable_sequence = self.sequence
             self._set_state(low, high, 1)
-            self._arm(low, high + NEXT_ARM)
+            self._arm(low, max(high, self.running_until) + NEXT_ARM)
         elif not enable and self.enabled:
             self._check_write(CTRL, low, high)
             for event in self.event_log:
-                if event.kind in ("search", "accumulated") and event.high >= low:
+                if event.kind == "search" and event.high >= low:
                     raise Ambiguous("loop stopped in [%d, %d] near a loop event" % (low, high))
-            if self.swap_request is not None and self.swap_request[3] == "loop" and self.swap_request[1] >= low:
-                raise Ambiguous("loop stopped in [%d, %d] near a swap request" % (low, high))
+                if event.kind == "accumulated" and event.high + SWAP_REQUEST >= low:
+                    raise Ambiguous("loop stopped in [%d, %d] near an update" % (low, high))
+            if self.swap_request is not None and self.swap_request[3] == "loop":
+                if self.swap_request[1] >= low:
+                    raise Ambiguous("loop stopped in [%d, %d] near a swap request" % (low, high))
+                # the requested swap still lands and holds BUSY until then
+                slot = self.swap_event.low
+                self.busy.append([self.swap_request[0], self.swap_request[1], slot, slot + NEXT_ARM])
+            self.update_waiting = None
+            for event in self.pending:
+                if event.kind in ("search", "accumulated"):
+                    self.running_until = max(self.running_until, event.high)
             self.pending = [e for e in self.pending if e.kind == "landed"]
             self.history = [(reg, a, min(b, high) if stoppable else b, seq, stoppable)
                             for reg, a, b, seq, stoppable in self.history]

@@ -63,6 +63,16 @@ def test_learning():
     check(all(w["lag"] == 7 for w in block.window_log), "delay search finds the PA delay")
 
 
+def test_pending_swap():
+    block = cases.run_build().block
+    first_loop = [swap[3] for swap in block.swap_log].index("loop")
+    software, loop = block.swap_log[first_loop - 1], block.swap_log[first_loop]
+    build = [e for e in block.event_log if e.kind == "build"][0]
+    check(software[3] == "software" and build.low >= block.hold_end(software[0], software[1]),
+          "the loop builds after the hold of the software swap that was pending")
+    check(build.info["page"] == loop[2] == m.PAGE0, "the loop builds and activates the page idle after it")
+
+
 def test_table_build():
     own, cross = m.build_gains(m.bypass_weights())
     check(all(g == ((16384, 0), (0, 0)) for g in own) and all(g == (0, 0) for g in cross),
@@ -75,4 +85,5 @@ if __name__ == "__main__":
     test_table_build()
     test_solver_against_float()
     test_learning()
+    test_pending_swap()
     sys.exit(1 if failures else 0)
