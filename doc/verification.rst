@@ -253,8 +253,9 @@ Own scripts
   ``dpd_solver`` at ``TAPS = 1`` and proves them by k-induction from reset.
   The accumulation state never holds an invalid delay, and no software table
   write reaches a branch as ``G1``, so an own-table write never carries the
-  ``G1`` mask. Its self-tests run the same proof at ``TAPS = 2`` and with
-  ``delay_valid`` cut free, and both must fail.
+  ``G1`` mask. The hold state is only reached with a valid delay, so it
+  follows an update. Its self-tests run the same proof at ``TAPS = 2`` and
+  with ``delay_valid`` cut free, and both must fail.
 
   The same target proves the request order between the solver and the
   correlator. The correlator does not clear its stage flags when an
@@ -273,6 +274,12 @@ Own scripts
   cycle it changes, and fails one cycle after an accumulation ends. The
   solver self-test cuts ``corr_busy`` free and fails when a capture is
   armed while the correlator is busy.
+
+  The order task also shows that the loop's own build never runs while a
+  swap is pending, given that the swap unit acknowledges only an outstanding
+  request, so no swap lands while the loop writes a table. Its self-test
+  cuts the build wait and the end of the solve program free, and a bounded
+  check fails at step 37.
 * The scan shift simulation (``make scan-shift``) writes the netlist of a
   layout, traces each of the 16 chains from ``scan_in`` to ``scan_out``
   through the SI pins, and shifts a pseudo-random pattern through all of
