@@ -2,7 +2,7 @@ Predistorter integration notes
 ==============================
 
 The predistorter is one flat hard block, ``dpd``, with eight SRAM macros
-and 90,286 standard cells in run ``release_4``. It takes the transmit samples
+and 90,464 standard cells in run ``release_5``. It takes the transmit samples
 on its west edge, drives the DAC and takes the feedback samples on its east
 edge, and has the APB and test ports on its south edge. The sample clock
 ``clk_smp`` enters on the east edge and the APB clock ``pclk`` on the south
@@ -13,13 +13,14 @@ block's M9 straps.
 These notes give what the top level needs to place, feed and time the block.
 The function and the derivations are in the *Predistorter specification* and
 the ports and registers in the *Predistorter interface*. Unless the text
-names another run, a figure comes from run ``release_4``, the release run
-of release 1.0: one ``make signoff`` from a clean checkout of commit
-1405b5c, which ended in SIGNOFF PASS with the release bars and every own
-check passing. The block is signed off on it. Its hand-off views were
-built from its ECO database and read by their consumer tools. It rebuilt
-the layout of the trial ``route_q`` exactly, and every figure of the two
-runs is equal.
+names another run, a figure comes from run ``release_5``: one ``make
+signoff`` from a clean checkout of commit 8d56a5f, the RTL with the mended
+learning-loop sequencer. Every own check passed, and its hand-off views
+were built from its ECO database and read by their consumer tools. The
+sign-off command ended in SIGNOFF FAIL on clock pin slew and hold behind
+one leaf clock net (section *Open items*), so this layout is not signed
+off. Release 1.0 (run ``release_4``, commit 1405b5c) is signed off, with
+the sequencer before the mend, and its figures are named as such.
 
 Outline
 -------
@@ -30,8 +31,8 @@ leaves a margin of about 2 um on every side. Both are fixed in the flow
 settings, so an RTL change does not move the outline. The rows are the
 kit's 0.270 um rows on a 0.054 um site. How the outline follows from the
 1.2:1 aspect and 54% starting utilization is in the *Predistorter
-specification*, section *Floorplan*. In the final layout of ``release_4``
-the cells covered 12,287 um², and cells, taps and macros filled 55.1% of the
+specification*, section *Floorplan*. In the final layout of ``release_5``
+the cells covered 12,262 um², and cells, taps and macros filled 55.0% of the
 core.
 
 Pins
@@ -41,8 +42,8 @@ Every signal pin sits on the die edge, on the M4 and M5 track grid (offset
 0.012 um, pitch 0.048 um). West and east pins are 0.096 by 0.024 um on M4,
 south pins 0.024 by 0.096 um on M5. The north edge has no pins. The team's
 pin order file gives the side and place of every bit. The table gives the
-groups and the stretch of edge that each took in ``release_4``, the same as
-in ``route_p`` and ``release_1``.
+groups and the stretch of edge that each took in ``release_5``, the same as
+in ``release_4``, ``route_p`` and ``release_1``.
 
 ===== ===== ============================================= ==== =====================
 edge  layer group                                         pins span (um)
@@ -79,48 +80,48 @@ top level delivers only the two port clocks. Both are timed with a
 Every port budget counts from the mean clock arrival at the block's port
 registers, and the top level matches the neighbours' trees to that arrival
 (*Predistorter specification*, section *Port budgets*). The sign-off
-command's clocks check of ``release_4`` measured it with extracted
+command's clocks check of ``release_5`` measured it with extracted
 parasitics:
 
 ============ ====== ============== ======== ======== ========
 clock        mode   port registers SS (ps)  TT (ps)  FF (ps)
 ============ ====== ============== ======== ======== ========
-``clk_smp``  func   160            285.4    220.9    186.9
-``pclk``     func   78             375.3    289.9    245.0
-``clk_half`` func   10             299.1    230.5    193.5
-``clk_qtr``  func   10             304.1    241.0    207.3
-``clk_smp``  shift  258            287.8    223.9    190.2
+``clk_smp``  func   163            273.7    211.9    179.0
+``pclk``     func   78             374.9    289.7    244.9
+``clk_half`` func   10             292.1    225.3    189.2
+``clk_qtr``  func   10             302.0    239.3    205.7
+``clk_smp``  shift  261            274.3    212.4    180.0
 ============ ====== ============== ======== ======== ========
 
-The ``clk_smp`` port registers lie within 17.9 ps of their mean at SS, 17.9
-ps at TT and 19.6 ps at FF. The ``clk_half`` and ``clk_qtr`` port registers
+The ``clk_smp`` port registers lie within 17.8 ps of their mean at SS, 15.4
+ps at TT and 14.3 ps at FF. The ``clk_half`` and ``clk_qtr`` port registers
 are the first and last flops of scan chains, whose ports are used in shift
-mode only. At SS the ``clk_smp`` mean is 162.0 ps earlier than in
-``release_1`` (447.4 ps), so neighbour trees matched to ``release_1`` must
-be matched again.
+mode only. At SS the ``clk_smp`` mean is 11.7 ps earlier than in
+``release_4`` (285.4 ps) and 173.7 ps earlier than in ``release_1`` (447.4
+ps), so neighbour trees matched to an earlier run must be matched again.
 
-The clock report of ``release_4`` gives the whole trees, from the
+The clock report of ``release_5`` gives the whole trees, from the
 ``clk_smp`` pin to the earliest and the latest register or macro clock pin.
 It takes the late arrival, with the 5% derate, on the parasitics of the
 flow's final report, so its figures lie above the sign-off command's
-(the ``pclk`` port registers at 396.1 to 404.5 ps in the report and a mean
-of 375.3 ps in sign-off, at SS). Insertion counts from the ``clk_smp``
+(the ``pclk`` port registers at 397.3 to 406.0 ps in the report and a mean
+of 374.9 ps in sign-off, at SS). Insertion counts from the ``clk_smp``
 pin, so a divided clock's includes its divider.
 
 ============ ====== ================ ================ ================
 clock        limit  SS (ps)          TT (ps)          FF (ps)
 ============ ====== ================ ================ ================
-``clk_smp``  350    285.7 to 344.4   218.9 to 265.5   182.7 to 224.0
-``clk_half`` 420    305.1 to 355.5   231.9 to 278.4   192.3 to 237.5
-``clk_qtr``  420    307.2 to 360.3   242.0 to 286.8   207.1 to 248.4
-``pclk``     none   396.1 to 404.5   305.4 to 312.4   257.7 to 264.0
+``clk_smp``  350    273.2 to 330.4   209.2 to 257.2   174.8 to 219.6
+``clk_half`` 420    296.8 to 329.7   226.3 to 254.2   186.9 to 215.2
+``clk_qtr``  420    304.7 to 350.6   239.0 to 279.2   204.3 to 241.8
+``pclk``     none   397.3 to 406.0   306.5 to 313.8   258.6 to 265.3
 ============ ====== ================ ================ ================
 
 In shift mode the same trees carry ``clk_smp``. Their latest pins at SS are
-at 344.4, 360.7, 328.7 and 299.3 ps, in the order of the table. The
+at 330.4, 303.2, 328.9 and 297.3 ps, in the order of the table. The
 insertion at SS meets the specification's limits, and the skew within each
-clock is at most 58.7 ps (``clk_smp`` at SS) against 80 ps. The ``pclk``
-tree is 67.7 ps earlier at its latest pin than in ``release_3`` (472.2 ps
+clock is at most 57.1 ps (``clk_smp`` at SS) against 80 ps. The ``pclk``
+tree is 66.2 ps earlier at its latest pin than in ``release_3`` (472.2 ps
 at SS), whose ``pclk`` input at the APB clock mux was slow (README,
 section *Status*). ``release_1`` missed the limits with 516.6, 547.7 and
 491.2 ps. The neighbour trees must be matched to the run that is handed
@@ -167,7 +168,8 @@ Flat timing at the top level
 
 We built a trial top level around the release 1.0 views to see what the
 top level will see (record *Trial integration of the predistorter
-block*, ``make integration-trial``). It holds the block as a hard macro,
+block*, ``make integration-trial``). The trial has not been repeated on
+the views of ``release_5``. It holds the block as a hard macro,
 the neighbours' port registers of every interface beside the pins, and a
 top tree from its own ``clk_smp`` and ``pclk`` pins, balanced at SS to the
 block pin's arrival plus the published port-register arrival. It was
@@ -231,7 +233,7 @@ Power
 The supply pins are the block's M9 straps: nine VDD and nine VSS, 1.6 um
 wide, over the full core height (y = 2.160 to 162.270 um). The VSS straps
 are centred at x = 4.052 + 21.6 k um and the VDD straps at
-x = 6.152 + 21.6 k um, for k = 0 to 8. The final DEF of ``release_4`` has
+x = 6.152 + 21.6 k um, for k = 0 to 8. The final DEF of ``release_5`` has
 exactly these straps.
 
 The chip grid's bumps stand about 50 um apart for each rail, and each must
@@ -253,29 +255,29 @@ every point overlaps an M8 strap of its own rail by 0.3 um. A chip grid
 that lands elsewhere on the straps changes the drop, which must then be
 analysed again.
 
-* Power on the bench workload at SS is 65.6 mW (estimate), about 104 mA per
+* Power on the bench workload at SS is 65.5 mW (estimate), about 104 mA per
   rail at 0.63 V. Of it, 46.1 mW is in the macros.
 * The static drop limit is 3% of the supply per rail at SS, measured from
   the feed points. The chip grid's own drop to the bumps adds to it and is
   the top level's share.
-* ``release_4`` has 2.54% (16.0 mV) on VDD and 2.49% (15.7 mV) on VSS, both
-  worst at ``u_tbl_cross_a``, with the grid of commit 9dfebfa (the grid
+* ``release_5`` has 2.53% (15.9 mV) on VDD and 2.49% (15.7 mV) on VSS, both
+  worst at ``u_tbl_cross_a`` (``release_4``: 2.54% and 2.49%), with the grid of commit 9dfebfa (the grid
   script has not changed since).
   ``release_1`` had 10.18% and 7.90% with the grid of commit f4f8171.
 
 Routing layers and keep-outs
 ----------------------------
 
-* Signals route on M2 to M7. In ``release_4`` they took 470 mm of wire:
-  127.6 mm on M2, 205.5 on M3, 79.5 on M4, 33.5 on M5, 23.1 on M6 and 0.9 on
+* Signals route on M2 to M7. In ``release_5`` they took 476 mm of wire:
+  129.3 mm on M2, 206.2 on M3, 79.7 on M4, 34.0 on M5, 26.0 on M6 and 0.7 on
   M7, and none above M7.
 * The global route asks for M4 to M7 on clock nets, but the range held the
-  upper tree only. In the final DEF of ``release_4`` the 49 clock nets whose
-  every load is a clock buffer or inverter (2.9 mm) lie 98.6% on M4 to M7,
-  and the 363 clock nets that reach a register, clock gate or macro clock
-  pin (14.5 mm) lie 78.5% on M2 and M3. (The figures of ``route_p``, 69
-  and 317 nets, came from another split of the same tree and do not
-  compare.)
+  upper tree only. In the final DEF of ``release_5`` the 74 clock nets whose
+  every load is a clock buffer or inverter (4.8 mm) lie 98.3% on M4 to M7,
+  and the 330 clock nets that reach a register, clock gate or macro clock
+  pin (12.9 mm) lie 90.9% on M2 and M3. (The figures of ``release_4``, 49
+  and 363 nets with 78.5% on M2 and M3, and of ``route_p``, 69 and 317
+  nets, came from other counts and do not compare.)
 * The grid has rails on M1 and M2 and straps on M5, M6, M7, M8 and M9, each
   layer joined to the next. M8 carries 32 VDD and 19 VSS straps, 2 um wide
   and 1 um apart, eight in every 25 um, and M7 a VDD and VSS pair every
@@ -304,8 +306,8 @@ instance                macro                  size (um)      lower left (um)   
 ``u_cov_b``             ``fakeram7_128x64``    16.72 x 21.60  (67.770, 2.160)     R0     clk_qtr
 ======================= ====================== ============== =================== ====== ==========================
 
-The places are those of ``release_4``, the same as in ``route_p`` and
-``release_1``. In the
+The places are those of ``release_5``, the same as in ``release_4``,
+``route_p`` and ``release_1``. In the
 layout each instance is ``u_macro`` inside the wrapper named above.
 The kit gives these macros a typical Liberty view only and no layout, which
 makes several figures estimates:
@@ -332,21 +334,20 @@ dividers and ``pclk`` to the ``clk_smp`` pin, so every chain shifts on
 functional mode each chain belongs to one clock:
 
 ========= ============ ================================ ==================
-chains    func clock   flops per chain (``release_4``)    inverting chains
+chains    func clock   flops per chain (``release_5``)    inverting chains
 ========= ============ ================================ ==================
 0 to 4    ``clk_half`` 568, 568, 568, 568, 565          4
-5 to 9    ``clk_qtr``  580, 579, 579, 579, 579          6, 7, 8, 9
+5 to 9    ``clk_qtr``  580, 579, 579, 579, 578          6, 7, 8
 10 to 14  ``clk_smp``  613, 613, 613, 613, 609          10 to 14
 15        ``pclk``     83                               15
 ========= ============ ================================ ==================
 
 The lengths are those reported by scan stitching in the placement log of
-``release_4`` (placement identical to ``release_3``'s), 8,877 flops in
-all, the same as in ``route_p``. An inverting chain returns its input
+``release_5``, 8,876 flops in all (8,877 in ``release_4``). An inverting chain returns its input
 inverted at ``scan_out``. The polarity follows from the layout and changes
 between runs (chains 10 to 13 did not invert in ``release_1``). The longest
 chain takes 613 shift cycles, 6.13 us at 100 MHz. The scan shift simulation
-of ``release_4`` shifted a pattern through all 16 chains of the final netlist
+of ``release_5`` shifted a pattern through all 16 chains of the final netlist
 at 10 ns with both resets asserted, and every chain returned it.
 
 Only the shift is constrained. A capture cycle (``test_mode`` at 1 and
@@ -356,17 +357,23 @@ generated.
 Open items
 ----------
 
-Each of these stands in the README's open list with its figure. None is
-part of the sign-off, and the sign-off pending list is empty.
+Each of these stands in the README's open list with its figure. The first
+is part of the sign-off and stands in the sign-off pending list.
 
 ========================================== ================================= ======================
 item                                       figure                            run
 ========================================== ================================= ======================
+slow leaf after the ECO route              clock pin slew 88.7 ps at TT      ``release_5``
+                                           against 60 on 12 pins of
+                                           ``clknet_leaf_45_clk_smp_regs``,
+                                           hold -11.9 ps at FF on the same
+                                           registers
 ``pready`` while ``presetn`` is asserted   stays high until the next         RTL of commit 2d11bcc
                                            ``pclk`` edge
-cell count                                 90,286 against the plan's 50,000  ``release_4``
-timing margins                             setup +2.5 ps at SS, hold +3.3    ``release_4``
-                                           ps at FF, worst over both modes;
+cell count                                 90,464 against the plan's 50,000  ``release_5``
+timing margins                             setup +4.3 ps at SS; in           ``release_5``,
+                                           ``release_4`` setup +2.5 ps at    ``release_4``
+                                           SS and hold +3.3 ps at FF, and
                                            flat top-level timing the same
                                            inside the block
 models at the clock pins                   output hold up to 9 ps too high   ``integration_trial``
@@ -379,9 +386,9 @@ abstract pin clearance                     48 nm round each pin, too little  ``i
 ``release_3``'s misses (slew at the ``pclk`` input of the APB clock mux,
 hold on the reset synchronizer's second stage behind an ECO clock buffer,
 clock slew at TT on the ``u_apb.prdata`` leaf, and the views' boundary
-difference on ``scan_in`` to ``clk_smp`` hold) each pass in ``route_q``
-and ``release_4`` (README, section *Status*; records *Trial run route_q*
-and *Release run release_4*). In the trial top level, flat timing read
+difference on ``scan_in`` to ``clk_smp`` hold) each pass in ``route_q``,
+``release_4`` and ``release_5`` (README, section *Status*; records *Trial
+run route_q* and *Release run release_4*). In the trial top level, flat timing read
 hold inside the block as the block alone does (section *Flat timing at the
 top level*).
 
@@ -393,7 +400,7 @@ traced to the held copy of the wiring, which lacked the wires' patches
 (record *ECO route with complete held wiring*). A route script that holds
 them too, ``eco/margin_route.tcl``, left release_4's first route round
 input clean at sign-off's routing check after its first clean round. The
-ECO stage of release 1.0 still uses its own route. The interface description
+ECO stage still uses its own route. The interface description
 tells the APB master to ignore ``pready`` in reset (*Predistorter
 interface*, section *Resets and transfers*).
 
@@ -407,11 +414,11 @@ For the hand-over itself:
   that corner's insertion, and the pin order), ``make views-check`` reads
   each view with its consumer tool, and ``make views-boundary`` compares
   each model's port timing with flat timing of the netlist.
-* On ``release_4`` the views were built and read by ``make
+* On ``release_5`` the views were built and read by ``make
   signoff-checks`` without an error, and every model agreed with flat
-  timing within 5 ps in both modes at SS, TT and FF (``scan_in`` to
-  ``clk_smp`` hold at SS in func, the interface that missed in
-  ``release_3``: 51.3 ps flat, 52.0 ps in the model). The models carry the
+  timing within 5 ps in both modes at SS, TT and FF, at worst by 2.8 ps
+  (``scan_in`` to ``clk_smp`` hold at SS in func, the interface that missed
+  in ``release_3``: 53.5 ps flat, 54.1 ps in the model). The models carry the
   block's derates, so the top level sets the block instance's own derate
   to 1. In functional mode the models have
   no arcs for scan chains 0 to 9, which run on clocks made inside the

@@ -1,5 +1,5 @@
 Sequencer hold and pending swap (bench, after release 1.0)
-=========================================================
+==========================================================
 
 Two faults of the learning-loop sequencer in ``dpd_solver`` were reported
 against release 1.0, each with a register sequence that shows it. We wrote

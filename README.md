@@ -13,18 +13,42 @@ registers are 32-bit APB.
 
 ![routed block](runs/routed.png)
 
-The picture shows the release run `release_4` (ECO database `flow-eco`),
+The picture shows the run `release_5` (ECO database `flow-eco`),
 drawn by `make picture` from its final DEF. Macros are outlined and named,
 standard cells are shaded by unit, and the signal wires on M5 to M7 and the
 M9 supply straps are drawn faint. Synthesis flattens the design, so only
 registers keep their unit's name. Every other cell takes the unit of most of
 the cells that it feeds, or of its neighbours where it feeds no cell with a
 unit. The scan enable tree and the hold buffers on the scan chains form a
-group of their own, and 52 cells are left without a unit.
+group of their own, and 51 cells are left without a unit.
 
 ## Status
 
-**Release 1.0 is commit 1405b5c, and the block is signed off on it.** The
+**The current RTL (commit 8d56a5f) mends two faults of the learning-loop
+sequencer, and its layout is not signed off yet.** The run `release_5`
+(record `runs/release_5.rst`) ran `make signoff FLOW_CORES=12
+ECO_CORES=14 SIGNOFF_CORES=12` once in a fresh clone of commit 8d56a5f
+with an empty build folder, in 2 h 51 min (30.9 GB peak). The sign-off
+command ended in
+
+    SIGNOFF FAIL dpd (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both failures lie on one leaf clock net, `clknet_leaf_45_clk_smp_regs`,
+which the ECO stage routed again after its clock session moved a register
+off it. Twelve of its clock pins read 88.7 ps of slew at TT against 60,
+where the route before the ECO stage read 33.8 ps, and hold into the same
+registers misses by 11.9 ps at FF and 1.0 ps at TT in both modes. The
+three items stand in `signoff/pending` with their figures. Every other
+check of the command passed, the lock among them, and every own check
+passed (hand-off views, clock report, SLVT share, floorplan and scan
+targets, phase, scan shift and four-state simulations). The figures in
+the targets table below come from `release_5` unless another run is
+named. Commits after 8d56a5f change no file that the flow, the ECO stage
+or the sign-off configuration reads, only the bench, the model, the
+documents and the records.
+
+**Release 1.0 is commit 1405b5c, and the block is signed off on it, with
+the sequencer before the mend.** The
 release run `release_4` (record `runs/release_4.rst`) ran `make signoff
 FLOW_CORES=12 ECO_CORES=14 SIGNOFF_CORES=12 SIGNOFF_RUN_FLAGS=--release`
 once in a fresh clone of commit 1405b5c with an empty build folder:
@@ -43,11 +67,9 @@ check was not applicable there: the clone stood where no copy of the
 specification's limits stands beside the checkout, and the command compared
 nothing. The limits in `signoff/` are unchanged since 1405b5c, and `signoff
 run signoff/dpd.toml --only lock` in a checkout beside them passed. The
-sign-off pending list (`signoff/pending`) is empty. No file that the flow,
-the ECO stage or the sign-off configuration reads has changed since
-1405b5c. Later commits add the trial integration (`integration/`,
-`mk/integration.mk`), the ECO route script `eco/margin_route.tcl`, which
-no stage runs yet, and documents and records.
+sign-off pending list was empty. Between 1405b5c and the sequencer mend,
+commits added the trial integration (`integration/`, `mk/integration.mk`),
+the ECO route script `eco/margin_route.tcl`, and documents and records.
 
 The release bars compare the run's figures with the committed record,
 `runs/signoff.csv`, which the trial `route_q` wrote (`--record`). The
@@ -93,7 +115,12 @@ swap and capture alignment flags (e64b4e4) and a registered feedback sample
 in the correlator lanes (2d11bcc). Each passes the bench, coverage,
 mutants, phase and four-state simulations (runs `sig-rtlfix`, `sig-k-rtl`,
 `sig-n3`). The last two were first routed in `route_p`, and `release_3`
-carries them.
+carries them. After release 1.0 the learning-loop sequencer changed once,
+for two faults that register sequences showed and the bench now checks
+(5a7fb12 and 8d56a5f, record `runs/sequencer_hold.rst`). The hold after a
+swap kept `STATUS.BUSY` high with the loop stopped, so software was locked
+out while transmit was idle, and the loop could build the page that a
+pending software swap was about to activate.
 
 Closed:
 
@@ -101,36 +128,39 @@ Closed:
   with the clock trees, timing sign-off and power grid in the specification.
 * Full RTL of every unit and all 8 macros, `TAPS` = 1.
 * Bit-true model and twelve bench runs, all passing on the RTL with latency
-  10 in both branches and 10,240 `clk_half` cycles per window; the bench
-  also passes on the synthesized and the final netlist of `release_4`
-  (`gatesim`).
-* Coverage 97.75% of lines and 97.21% of branches, in CI (`make test`);
-  mutants 93.3% of 30 and 100% of 20 in control logic (`release_4`'s
-  sign-off run, same survivors as `sig-n3`).
+  10 in both branches and 10,240 `clk_half` cycles per window. The `build`
+  run checks the sequencer's hold and its wait for a pending swap.
+* Coverage 98.46% of lines and 97.92% of branches, and mutants 90.0% of 30
+  and 100% of 20 in control logic, in CI (`make test` at commit 5fd1e2e;
+  three survivors, below).
 * The reset matrix of the requirements in the bench (`core_reset`,
   `apb_reset`), and every outcome where requests meet on one address or
   resource stated in the interface description and checked by the bench,
   except the seven that `doc/verification.rst` lists as not checked by the
   bench. Two
   k-induction proofs (`make solver-proof`) show that a search or an
-  accumulation always starts with the correlator's stage flags clear.
-* Placement within 5% of every period at SS on the current RTL with the
-  floorplan setup margin (commit e6f09b5): clk_smp -20.8 ps, clk_half
-  +26.2 ps, clk_qtr +316.9 ps against -42, -83 and -167 ps, in the trial
-  `place_m60` (record `runs/place_margin.rst`) and again in `release_3` and
-  `release_4`, whose placement databases are identical.
+  accumulation always starts with the correlator's stage flags clear, and
+  that the loop never builds a table while a swap is pending.
+* Placement within 5% of every period at SS with the floorplan setup
+  margin (commit e6f09b5): clk_smp -10.7 ps, clk_half +38.9 ps, clk_qtr
+  +339.6 ps against -42, -83 and -167 ps in `release_5`. The RTL before the
+  sequencer mend gave -20.8, +26.2 and +316.9 ps in the trial `place_m60`
+  (record `runs/place_margin.rst`) and in `release_3` and `release_4`,
+  whose placement databases are identical.
 * CI (`.ci/run`, `make -j2 ci`) on a clean clone with an empty HOME,
-  against the 20-minute aim: exit 0 in 1,150 s at commit af5c6ec beside
-  a four-thread ECO trial (the later commit changes only the README).
-  Earlier: 1,059 s at 52df0b3 alone, 1,108 s at b82d2b8
+  against the 20-minute aim: exit 0 in 542 s at commit 63988ba beside
+  `release_5`'s layout run (the later commits change only documents,
+  records and the pending list). Earlier: 1,150 s at af5c6ec beside a
+  four-thread ECO trial, 1,059 s at 52df0b3 alone, 1,108 s at b82d2b8
   alone, 881 s at 0316dc6 beside `route_q`'s ECO stage, 1,049 s at
   db67282 alone, 873 s at e4cd9d3 and 1,084 s at 60cae7b beside
   `release_3`, and 1,673 s at 336f319 before the aim was met. Synthesis
   sets the time: its technology mapping runs on one core for 6 to 11
   minutes, and CI runs it in full because the floorplan check judges the
   synthesized netlist.
-* SIGNOFF PASS of `dpd` in func and shift at SS, TT and FF from one
-  clean-checkout `make signoff` (`release_4`, commit 1405b5c, above):
+* For release 1.0, with the sequencer before the mend: SIGNOFF PASS of
+  `dpd` in func and shift at SS, TT and FF from one clean-checkout `make
+  signoff` (`release_4`, commit 1405b5c, above):
   no overflow and no router violation (detailed route 1 h 21 min on 12
   threads, 32.5 GB), the ECO stage in four route rounds, the last
   three judged by sign-off's routing check, which found none after round
@@ -145,14 +175,16 @@ Closed:
 * Hand-off views (`make views`): GDS, LEF abstract, Liberty models per
   mode and corner (with a second library of the earliest outputs),
   netlist, SPEF, stand-alone SDC per mode and corner, and the pin order.
-  `make signoff` built them from `release_4`'s ECO database and read each
+  `make signoff` built them from `release_5`'s ECO database and read each
   with its consumer tool without an error, and the boundary comparison
   held every model within 5 ps of flat timing in both modes at SS, TT and
-  FF (records `runs/handoff_views.rst`, `runs/release_4.rst`). Integration
-  notes in `doc/integration.rst`.
+  FF (worst 2.8 ps; `release_4`: within 5 ps as well; records
+  `runs/handoff_views.rst`, `runs/release_5.rst`). Integration notes in
+  `doc/integration.rst`.
 * Trial integration (`make integration-trial`, record
   `runs/integration_trial.rst`, run `integration_trial` on the views of
-  `release_4`, 45 min 35 s on 4 threads): a top level with the block as a
+  `release_4`, 45 min 35 s on 4 threads; not repeated on `release_5`): a
+  top level with the block as a
   hard macro, the neighbours' port registers of every interface and a top
   clock tree balanced to the published port-register arrival, placed and
   routed by the flow and timed flat, with the block's models and the
@@ -164,16 +196,32 @@ Closed:
   comparison fails on a missing, empty or unreadable report
   (`make integration-trial-selftest`).
 
-Open, outside the sign-off (`signoff/pending` is empty):
+Open in the sign-off (`signoff/pending`, run `release_5`):
+
+* Clock pin slew 88.7 ps at TT against 60 on 12 pins of
+  `clknet_leaf_45_clk_smp_regs`, and hold -11.9 ps at FF and -1.0 ps at TT
+  on the same registers, in both modes. The ECO stage routed the leaf again
+  and none of its sessions times the new route (record
+  `runs/release_5.rst`, which also names the two ways to mend it that are
+  open).
+
+Open, outside the sign-off:
 
 * `pready` clears only on a `pclk` edge, so when `presetn` falls while it
   is high it stays high until the next edge; the interface description
   tells the master to ignore it in reset.
-* The block is 90,286 cells in `release_4` against the plan's 50,000.
-* The margins are thin: setup +2.5 ps at SS and hold +3.3 ps at FF, worst
-  over both modes (`release_4`). Flat top-level timing does not take from
-  them: in the trial top level `integration_trial`, hold and setup inside
-  the block read flat as alone in both modes at SS, TT and FF (below).
+* A software swap that is still pending when the loop is enabled holds the
+  loop's build in `STATE` 6 until it lands, and software cannot withdraw it
+  while the loop runs. A stop in `STATE` 6 leaves averaged weights that no
+  table holds yet. Both follow the specification and were found by reading
+  (record `runs/sequencer_hold.rst`).
+* The block is 90,464 cells in `release_5` (90,286 in `release_4`)
+  against the plan's 50,000.
+* The margins are thin: setup +4.3 ps at SS in `release_5`, and +2.5 ps at
+  SS and hold +3.3 ps at FF in `release_4`, worst over both modes. In the
+  trial top level `integration_trial` on `release_4`'s views, hold and
+  setup inside the block read flat as alone in both modes at SS, TT and FF
+  (above).
 * The hand-off models were written with a `BUFx2_ASAP7_75t_R` slew on the
   clock pins (25 ps at SS). Against the trial's sharper top tree (12 ps)
   they read the output ports' hold up to 9 ps too high at SS and 4 ps at
@@ -183,23 +231,33 @@ Open, outside the sign-off (`signoff/pending` is empty):
 * The LEF abstract leaves 48 nm round each pin, and OpenROAD's pin access
   at the trial top stopped on it (`DRT-0073` on `u_dpd/clk_smp`); the top
   read a copy with 96 nm. The abstract is unchanged.
-* In the ECO stage, sign-off's routing check names misses after route
-  rounds 2 and 3 (9 and 2 in `route_q` and `release_4`), which cost two
-  more rounds and checks. The cause is traced (the held copy of the wiring
-  lacks the wires' patches) and fixed in `eco/margin_route.tcl`, whose
-  first clean round on `release_4`'s first-round input passed sign-off's
-  routing check (record `runs/eco_margin_route.rst`). Release 1.0's ECO
-  stage keeps its own route, so that it rebuilds exactly.
+* In the ECO stage, sign-off's routing check names misses after the first
+  clean route round (9 and then 2 in `route_q` and `release_4`, 8 in
+  `release_5`), which cost more rounds and checks. The cause is traced (the
+  held copy of the wiring lacks the wires' patches) and fixed in
+  `eco/margin_route.tcl`, which no stage runs. It was run at commit
+  dcfdf90 on the first-round input of `release_4`'s ECO stage (release
+  1.0, commit 1405b5c), and its first clean round passed sign-off's routing
+  check (record `runs/eco_margin_route.rst`). The ECO stage keeps its own
+  route.
 * The hold-margin ECO on release 1.0's database, and a release 1.1 from
   it, were not carried out: the trial integration gives a flat allowance of
   0 ps in every mode and corner, so there is no margin for such an ECO to
   add (*Predistorter specification*, section *Timing sign-off*).
-* The leaf clock nets lie mostly on M2 and M3 (78.5% of their wire),
+* The leaf clock nets lie mostly on M2 and M3 (90.9% of their wire in
+  `release_5`, 78.5% in `release_4`),
   although the global route asks for M4 to M7 on clock nets
   (*Predistorter integration notes*, section *Routing layers and
   keep-outs*).
 
-Surviving mutants (run `sig-n3`, whose mutants check reads "28 of 30 caught (1 others proved equivalent, 1 set aside)"):
+Surviving mutants (`make test` at commit 5fd1e2e, whose mutants check reads "27 of 30 caught (0 others proved equivalent, 1 set aside)"):
+
+* `dpd_solver.sv:347`, `!delay_valid` stuck at 0 in the accumulation
+  state's test for a new search. The state never holds an invalid delay,
+  which `make solver-proof` proves by k-induction (`acc_delay_valid`), so
+  the term is redundant and no bench run can catch the mutant. The mutants
+  check proved it equivalent in `sig-n3` (line 356 then) and did not prove
+  it this time.
 
 * `dpd_solver_branch.sv:143`, the own-table write-mask select stuck at 0.
   At `TAPS = 1` a `TBL_DATA` write to `G1` is refused, so a software write
@@ -217,10 +275,7 @@ Surviving mutants (run `sig-n3`, whose mutants check reads "28 of 30 caught (1 o
   registers random values while idle, pass all twelve bench runs), not on a
   proof.
 
-The mutant `dpd_solver.sv:356` (`!delay_valid` stuck at 0), a survivor of
-earlier runs, was proved equivalent by the mutants check in `sig-n3`, and
-`make solver-proof` proves that the accumulation state never holds an
-invalid delay. A bench check added to
+A bench check added to
 the `muted` run (`SEARCH_PEAK` with branch A silent) catches
 `dpd_correlator_search.sv:29`.
 
@@ -230,33 +285,35 @@ the `muted` run (`SEARCH_PEAK` with branch A silent) catches
 |---|---|---|---|
 | transmit in to DAC out, both branches | at most 12 cycles, equal | 10 and 10 | bench, `+test=workload` |
 | window accumulation | at most 22,528 `clk_half` cycles | 10,240 | bench, `+test=workload` |
-| bench on RTL and netlists | 12 runs pass | pass on RTL, synthesized and final netlist | `release_4` |
-| coverage | 90% lines and branches | 97.75% and 97.21% | `release_4` (RTL 2d11bcc) |
-| mutants | 85% of 30, 70% of 20 | 93.3% and 100% (two survivors, below) | `release_4` (RTL 2d11bcc) |
-| dividers in a fixed phase, swap in each `clk_qtr` phase | pass | pass | `make phase` |
-| no unknown control output after reset | pass | pass | `make xcheck` |
-| starting utilization | 54% | 54.3%, outline fixed at 196.569 by 164.468 um (32,329.3 um², limit 32,400) | `place_e8_split`, commit 5e913b3; `route_p` |
-| placed cells | about 50,000 | 86,790 placed, 90,286 after the ECO stage | `release_4`, `route_q` (`release_3`: 90,252) |
-| clk_smp WNS at placement | at least -42 ps | -20.8 ps (`place_p` without the floorplan margin: -56.3 ps) | `release_4`, `release_3`, `place_m60` |
-| clk_half WNS at placement | at least -83 ps | +26.2 ps (`place_p`: -35.4 ps) | `release_4`, `release_3`, `place_m60` |
-| clk_qtr WNS at placement | at least -167 ps | +316.9 ps (`place_p`: +339.4 ps) | `release_4`, `release_3`, `place_m60` |
-| SLVT share | at most 35% of cells | 9.7% (8,783 of 90,286) | `release_4`, `route_q` |
-| setup, both modes, SS/TT/FF | no violation | met, +2.5 ps at SS | `release_4`, `route_q` (`release_3`: +3.2 ps) |
-| hold, both modes, SS/TT/FF | no violation | met, +3.3 ps at FF | `release_4`, `route_q` (`release_3`: -9.2 ps at FF on the reset synchronizer) |
-| insertion delay at SS | 350 / 420 / 420 ps | 344.4 / 355.5 / 360.3 ps (func) | clock report on `release_4` and `route_q` (`release_1`: 516.6 / 547.7 / 491.2) |
-| skew within each clock | 80 ps | at most 58.7 ps | clock report on `release_4` and `route_q` |
-| crossing latency match | 40 ps | 34.4 ps at SS, TT and FF | clock report on `release_4` and `route_q` (52.5 ps at SS before the ECO stage) |
-| routing | no overflow, no violation | 0 and 0 from the router; sign-off's routing check passes (the ECO stage's corner spacing misses routed again between rounds) | `release_4`, `route_q`, `release_3` |
-| static IR drop at SS | at most 3% per rail | 2.54% on the worst rail | `release_4`, `route_q` (`release_1`: 10.18% and 7.90%) |
-| power on the bench workload | figure | 65.6 mW (estimate, 46.1 mW in the macros) | `release_4`, `route_q` |
-| DRC, LVS | clean | DRC clean in the judged rules on 68 of 340 windows (112,172 markers in 17 rules that stock blocks break too, not judged), LVS pass | `release_4`, `route_q` |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS with the release bars, 28 checks pass, 6 not applicable, from a clean checkout of commit 1405b5c | `release_4` (`route_q`: SIGNOFF PASS, not a clean checkout; `release_3`: SIGNOFF FAIL, 24 passed) |
+| bench on RTL and netlists | 12 runs pass | pass on RTL, synthesized and final netlist | `release_5` (`release_4` on the RTL before the mend) |
+| coverage | 90% lines and branches | 98.46% and 97.92% | `release_5`, `make test` at 5fd1e2e (`release_4`: 97.75% and 97.21%) |
+| mutants | 85% of 30, 70% of 20 | 90.0% and 100% (three survivors, above) | `release_5`, `make test` at 5fd1e2e (`release_4`: 93.3% and 100%) |
+| dividers in a fixed phase, swap in each `clk_qtr` phase | pass | pass | `make phase`, `release_5` |
+| no unknown control output after reset | pass | pass | `make xcheck`, `release_5` |
+| starting utilization | 54% | 54.3%, outline fixed at 196.569 by 164.468 um (32,329.3 um², limit 32,400) | `place_e8_split`, commit 5e913b3; `route_p`, `release_5` |
+| placed cells | about 50,000 | 87,124 placed, 90,464 after the ECO stage | `release_5` (`release_4`: 86,790 and 90,286) |
+| clk_smp WNS at placement | at least -42 ps | -10.7 ps (`place_p` without the floorplan margin: -56.3 ps) | `release_5` (`release_4`: -20.8 ps) |
+| clk_half WNS at placement | at least -83 ps | +38.9 ps (`place_p`: -35.4 ps) | `release_5` (`release_4`: +26.2 ps) |
+| clk_qtr WNS at placement | at least -167 ps | +339.6 ps (`place_p`: +339.4 ps) | `release_5` (`release_4`: +316.9 ps) |
+| SLVT share | at most 35% of cells | 9.1% (8,189 of 90,464) | `release_5` (`release_4`: 9.7%) |
+| setup, both modes, SS/TT/FF | no violation | met, +4.3 ps at SS | `release_5` (`release_4`: +2.5 ps) |
+| hold, both modes, SS/TT/FF | no violation | not met: -11.9 ps at FF on 5 endpoints and -1.0 ps at TT on one, behind the slow leaf below; +15.2 ps at SS | `release_5` (`release_4`: met, +3.3 ps at FF) |
+| clock pin slew at TT | at most 60 ps (sign-off) | not met: 88.7 ps on 12 pins of one leaf that the ECO stage routed again | `release_5` (`release_4`: 52.0 ps) |
+| insertion delay at SS | 350 / 420 / 420 ps | 330.4 / 329.7 / 350.6 ps (func) | clock report on `release_5` (`release_4`: 344.4 / 355.5 / 360.3; `release_1`: 516.6 / 547.7 / 491.2) |
+| skew within each clock | 80 ps | at most 57.1 ps | clock report on `release_5` (`release_4`: 58.7 ps) |
+| crossing latency match | 40 ps | 38.5 / 35.1 / 32.8 ps at SS / TT / FF | clock report on `release_5` (52.6 ps at SS before the ECO stage; `release_4`: 34.4 ps) |
+| routing | no overflow, no violation | 0 and 0 from the router; sign-off's routing check passes (the ECO stage's corner spacing misses routed again between rounds) | `release_5`, `release_4` |
+| static IR drop at SS | at most 3% per rail | 2.53% on the worst rail | `release_5` (`release_4`: 2.54%; `release_1`: 10.18% and 7.90%) |
+| power on the bench workload | figure | 65.5 mW (estimate, 46.1 mW in the macros) | `release_5` (`release_4`: 65.6 mW) |
+| DRC, LVS | clean | DRC clean in the judged rules on 68 of 340 windows (113,395 markers in 19 rules that stock blocks break too, not judged), LVS pass | `release_5` (`release_4`: 112,172 markers in 17 rules) |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL, 26 checks pass, slack and clocks fail on the items in `signoff/pending` | `release_5`, commit 8d56a5f (`release_4`, commit 1405b5c, RTL before the mend: SIGNOFF PASS with the release bars, 28 checks pass) |
 
 Figures through a macro rest on its typical-only view and are estimates. The
 clock report used the parasitics of the flow's final report.
 
-The DRC figure covers a sample of the block, not all of it. In `release_4`,
-as in `release_3`, `eco_p3`, `route_p` and `release_1`, the sign-off command's drc check held the final GDS to the database over the
+The DRC figure covers a sample of the block, not all of it. In `release_5`,
+as in `release_4`, `release_3`, `eco_p3`, `route_p` and `release_1`, the
+sign-off command's drc check held the final GDS to the database over the
 whole die (no wire or cell missing) and then ran the flow's KLayout deck for
 ASAP7, 258 rules, on 68 of the die's 340 windows. The windows are the die cut
 20 by 17 (about 9.8 by 9.7 um, each read with a 0.6 um margin), and the
@@ -265,9 +322,11 @@ draws another set). Of the 258 rules, 48 are rules that stock ASAP7 blocks
 break too, which the command counts but does not judge: the cell-level rules
 of the kit's cells, spacing rules of M4 to M7 and spacing, width and
 enclosure rules of M8 and M9 that the technology LEF does not give the
-router, and the via array rules under the supply straps. In `release_4` the
-112,172 markers fall in 17 of them (112,220 in `release_3`) (112,204 in 18 in `eco_p3`, 112,196 in `route_p`) (31,090 in 20 in `release_1`; the
-denser M7 and M5 straps of the new grid add via array markers). The other
+router, and the via array rules under the supply straps. In `release_5` the
+113,395 markers fall in 19 of them (112,172 in 17 in `release_4`, 112,220
+in `release_3`, 112,204 in 18 in `eco_p3`, 112,196 in `route_p`, and
+31,090 in 20 in `release_1`, before the denser M7 and M5 straps of the new
+grid added via array markers). The other
 rules gave no marker. The
 figure leaves out the other 272 windows (four fifths of the area), the 48
 stock rules everywhere, the inside of the macros, which have no layout and
