@@ -92,18 +92,37 @@ The sessions of the ECO stage time the nets that it changed on placement
 parasitics, so none of them saw the new route. Its hold session at FF ended
 at +3.0 ps, and sign-off read -11.9 ps on the new route.
 
-What was not done
------------------
+Attempted mend (run eco_leaf)
+-----------------------------
 
-The misses stand in ``signoff/pending``. We did not mend them in this
-run. Two ways are open. A leaf whose clock pins pass the limit after the
-route rounds can be split, with a second buffer of the same kind placed
-among the slow group. An ECO session that times the routed leaf needs the
-stage's own extraction of the routed database. A trial of the first on
-the final database, in a session script that is not in the repository,
-moved the 12 pins onto a new buffer, but the limit of 55 ps that it used
-also picked six other clock nets, trunks among them.
-Neither way has been through a route and a sign-off run.
+A leaf whose clock pins pass the limit after the route rounds can be split,
+with a second buffer of the same kind, driven from the leaf buffer's input
+net, placed among the slow group. Commit 209adbf added such a session at
+TT to the ECO stage, after the route rounds, with its own extraction of the
+routed database and route rounds of its own. On ``release_5``'s final
+database its extraction (OpenRCX with the platform's rules) gave sign-off's
+figures, 88.7 ps and -1.0 ps of hold at TT. A trial there split
+``clknet_leaf_45_clk_smp_regs`` alone, one route round left no router
+violation, and an extraction of the result read the register clock pins at
+52.0 ps at most, hold +9.9 ps at TT, +2.3 ps at FF and +22.3 ps at SS, and
+setup +4.3 ps at SS. Sign-off's routing check was not run on the trial.
+
+``eco_leaf`` ran ``make signoff`` at commit 209adbf in ``release_5``'s
+clone. The flow's stages found their inputs unchanged, and the ECO stage
+ran again as in ``release_5`` up to its third route round, after which
+sign-off's routing check passed. The new session split the same leaf::
+
+    eco: 2 clock nets with a register clock pin over 57 ps at TT
+    eco: clknet_leaf_45_clk_smp_regs: 12 of 31 loads (12 of 12 slow pins) onto eco_leaf_net_0 at (93.8, 117.8) um, setup at SS into them 65.0 ps
+
+Its route round (103 nets) left no router violation, but sign-off's
+routing check then named 29,970 misses over the whole die, 22,343 of them
+minimum area on M2 to M5 and 7,608 corner spacing on M2 to M6, on nets that
+the round held. The next round released 21,902 nets, and we stopped the
+run there. The cause was not traced; the held nets' wire patches may have
+been lost in the session's extraction or in the round. Commit 7317b9d
+takes the session out again, so the ECO stage is that of ``release_5``.
+The misses stand in ``signoff/pending``.
 
 ``runs/signoff.csv`` keeps the record of ``route_q``. The run wrote its own
 figures there in its clone, and they are not committed.

@@ -202,8 +202,10 @@ Open in the sign-off (`signoff/pending`, run `release_5`):
   `clknet_leaf_45_clk_smp_regs`, and hold -11.9 ps at FF and -1.0 ps at TT
   on the same registers, in both modes. The ECO stage routed the leaf again
   and none of its sessions times the new route (record
-  `runs/release_5.rst`, which also names the two ways to mend it that are
-  open).
+  `runs/release_5.rst`). A session that splits such a leaf after the route
+  rounds mended both in a trial, but in its run `eco_leaf` sign-off's
+  routing check then named 29,970 misses on held nets, and the session was
+  taken out again (commit 7317b9d).
 
 Open, outside the sign-off:
 
