@@ -38,14 +38,17 @@ which the ECO stage routed again after its clock session moved a register
 off it. Twelve of its clock pins read 88.7 ps of slew at TT against 60,
 where the route before the ECO stage read 33.8 ps, and hold into the same
 registers misses by 11.9 ps at FF and 1.0 ps at TT in both modes. The
-three items stand in `signoff/pending` with their figures. Every other
+three items stand in `signoff/pending` with their figures, and `signoff
+run signoff/dpd.toml --only slack,clocks` on the run's database read both
+checks as OPEN with them. Every other
 check of the command passed, the lock among them, and every own check
 passed (hand-off views, clock report, SLVT share, floorplan and scan
 targets, phase, scan shift and four-state simulations). The figures in
 the targets table below come from `release_5` unless another run is
-named. Commits after 8d56a5f change no file that the flow, the ECO stage
-or the sign-off configuration reads, only the bench, the model, the
-documents and the records.
+named. Commits after 8d56a5f leave every file that the flow and the ECO
+stage read as it was (209adbf changed the ECO stage and 7317b9d took the
+change out again), and add the bench scenarios, the model, the pending
+list, documents and records.
 
 **Release 1.0 is commit 1405b5c, and the block is signed off on it, with
 the sequencer before the mend.** The
