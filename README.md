@@ -151,9 +151,9 @@ Closed:
   (record `runs/place_margin.rst`) and in `release_3` and `release_4`,
   whose placement databases are identical.
 * CI (`.ci/run`, `make -j2 ci`) on a clean clone with an empty HOME,
-  against the 20-minute aim: exit 0 in 542 s at commit 63988ba beside
-  `release_5`'s layout run (the later commits change only documents,
-  records and the pending list). Earlier: 1,150 s at af5c6ec beside a
+  against the 20-minute aim: exit 0 in 644 s at commit 52ec6b5 alone (the
+  later commits change only the README). Earlier: 565 s at 10a9d37 and
+  542 s at 63988ba beside `release_5`'s runs, 1,150 s at af5c6ec beside a
   four-thread ECO trial, 1,059 s at 52df0b3 alone, 1,108 s at b82d2b8
   alone, 881 s at 0316dc6 beside `route_q`'s ECO stage, 1,049 s at
   db67282 alone, 873 s at e4cd9d3 and 1,084 s at 60cae7b beside
