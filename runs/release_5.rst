@@ -119,8 +119,15 @@ Its route round (103 nets) left no router violation, but sign-off's
 routing check then named 29,970 misses over the whole die, 22,343 of them
 minimum area on M2 to M5 and 7,608 corner spacing on M2 to M6, on nets that
 the round held. The next round released 21,902 nets, and we stopped the
-run there. The cause was not traced; the held nets' wire patches may have
-been lost in the session's extraction or in the round. Commit 7317b9d
+run there. The session's own database had no wire patch left: odb's wire
+decoder counted 0 RECT shapes in it, against 158,268 in the database of the
+shift session at FF and 158,917 after the second route round. The other
+sessions, which read sign-off's SPEF and extract nothing, keep them, and so
+did none of the held nets in the route rounds before. The session's
+extraction (``extract_parasitics``) is therefore the likely step that
+stripped them. That was found after the run and not tried further. An
+extraction on a copy of the database, or sign-off's own, as the stage's
+source uses, would leave the patches in place. Commit 7317b9d
 takes the session out again, so the ECO stage is that of ``release_5``.
 The misses stand in ``signoff/pending``.
 

@@ -207,8 +207,9 @@ Open in the sign-off (`signoff/pending`, run `release_5`):
   and none of its sessions times the new route (record
   `runs/release_5.rst`). A session that splits such a leaf after the route
   rounds mended both in a trial, but in its run `eco_leaf` sign-off's
-  routing check then named 29,970 misses on held nets, and the session was
-  taken out again (commit 7317b9d).
+  routing check then named 29,970 misses on held nets, whose wire patches
+  the session's own extraction had most likely stripped (0 left in its
+  database), and the session was taken out again (commit 7317b9d).
 
 Open, outside the sign-off:
 
