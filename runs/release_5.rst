@@ -123,7 +123,7 @@ run there. The session's own database had no wire patch left: odb's wire
 decoder counted 0 RECT shapes in it, against 158,268 in the database of the
 shift session at FF and 158,917 after the second route round. The other
 sessions, which read sign-off's SPEF and extract nothing, keep them, and so
-did none of the held nets in the route rounds before. The session's
+do the route rounds. The session's
 extraction (``extract_parasitics``) is therefore the likely step that
 stripped them. That was found after the run and not tried further. An
 extraction on a copy of the database, or sign-off's own, as the stage's
