@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # hold a new wire to the corner spacing rule against held wiring, so those
 # misses show only there (eco_p3, eco_p4); once both nets are the router's
 # own, it checks the rule between them.
-if {$round > 1} {
+if {$round > $::env(ECO_ROUTE_FIRST)} {
   set names {}
   if {[info exists ::env(ECO_ROUTE_RELEASE)] && $::env(ECO_ROUTE_RELEASE) ne ""} {
     set report [open $::env(ECO_ROUTE_RELEASE)]

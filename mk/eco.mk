@@ -19,21 +19,22 @@ ECO_SLEW_LIMIT   ?= 320
 ECO_SLEW_MARGIN  ?= 5
 ECO_ROUTE_ITER   ?= 20
 ECO_ROUTE_ROUNDS ?= 5
+ECO_CLOCK_SLEW_LIMIT ?= 57
 
 ECO_BUILD   = $(FLOW_ROOT)/build/$(ECO_NAME)
 ECO_RESULTS = $(ECO_BUILD)/results/asap7/dpd/base
 ECO_SIGNOFF = $(FLOW_ROOT)/build/$(ECO_NAME)-source
 ECO_INPUTS  = $(addprefix $(FLOW_ROOT)/,mk/eco.mk flow/eco_common.tcl flow/eco_clock.tcl flow/eco_setup.tcl flow/eco_hold.tcl \
-              flow/eco_shift.tcl flow/eco_route.tcl flow/eco_rules.py flow/eco_patch.py flow/eco_spef.py constraints/dpd_func.sdc \
+              flow/eco_shift.tcl flow/eco_route.tcl flow/eco_leaf.tcl flow/eco_rules.py flow/eco_patch.py flow/eco_spef.py constraints/dpd_func.sdc \
               constraints/dpd_shift.sdc signoff/dpd.toml)
 ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_CLOCK_MARGIN) $(ECO_SETUP_KEEP) $(ECO_HOLD_BUFFER) $(ECO_SLEW_LIMIT) $(ECO_SLEW_MARGIN) \
                $(ECO_ROUTE_ITER) $(ECO_ROUTE_ROUNDS) $(ECO_CLOCK_TARGET) $(ECO_CLOCK_BUFFER) $(ECO_CLOCK_ROUNDS) \
-               $(ECO_CLOCK_SETUP_ROOM) $(FLOW_DONT_USE)
+               $(ECO_CLOCK_SETUP_ROOM) $(ECO_CLOCK_SLEW_LIMIT) $(FLOW_DONT_USE)
 
 # Each session runs under /usr/bin/time -v, whose report goes beside the log.
 eco_timed = /usr/bin/time -v -o $(FLOW_LOGS)/$(1).time
 
-.PHONY: eco eco-run eco-stage eco-rules
+.PHONY: eco eco-run eco-stage eco-rules eco-rounds eco-leaf-parasitics
 
 # Chained to the stamp of the finish stage, as the flow's own stages are,
 # and stamped in the source folder.
@@ -81,12 +82,25 @@ eco-rules:
 	cp $(FLOW_ROOT)/build/$(ECO_RULES_FLOW)-$(ECO_RULES_ROUND)/routing/violations.txt \
 	  $(FLOW_REPORTS)/6_0_eco_rules_$(ECO_RULES_ROUND)_violations.txt 2>/dev/null || true
 
+# SIGN-OFF'S PARASITICS OF THE ROUTED DATABASE
+# The clock slew session reads sign-off's own extraction of the last route
+# round's filled database, written by its parasitics check in a folder of
+# its own. Only that file is used, not the check's verdict.
+ECO_LEAF_FLOW = $(FLOW_NAME)-leaf
+eco-leaf-parasitics:
+	rm -rf $(FLOW_ROOT)/build/$(ECO_LEAF_FLOW) && mkdir -p $(FLOW_ROOT)/build/$(ECO_LEAF_FLOW)/results/asap7/dpd/base
+	ln -s $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_ROOT)/build/$(ECO_LEAF_FLOW)/results/asap7/dpd/base/6_final.odb
+	ln -s $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_ROOT)/build/$(ECO_LEAF_FLOW)/results/asap7/dpd/base/1_2_yosys.v
+	cd $(FLOW_ROOT) && signoff run signoff/dpd.toml --only parasitics -D flow=$(ECO_LEAF_FLOW) \
+	  --out build/$(ECO_LEAF_FLOW)-source -j $(FLOW_CORES) > $(FLOW_LOGS)/6_0_eco_leaf_parasitics.log 2>&1 || true
+	@test -s $(FLOW_ROOT)/build/$(ECO_LEAF_FLOW)-source/parasitics/TT.spef || \
+	  { echo "eco: sign-off wrote no parasitics/TT.spef of the routed database"; tail -n 5 $(FLOW_LOGS)/6_0_eco_leaf_parasitics.log; exit 1; }
+
 # Sessions: crossing latencies at SS, slow nets and setup at SS, hold at FF, shift-mode hold at
-# SS and then FF, the route of the changed nets in rounds, then the stock
-# final report (6_final.odb, .def, .v, .spef) and GDS. A route round that
-# leaves violations hands its database and its violations to the next; a
-# round left clean hands its filled database and the nets of sign-off's
-# routing misses to the next.
+# SS and then FF, the route of the changed nets in rounds, then clock pin
+# slew at TT on the routed database, whose split leaves get route rounds of
+# their own, then the stock final report (6_final.odb, .def, .v, .spef) and
+# GDS.
 eco-stage:
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
 	cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/
@@ -110,12 +124,39 @@ eco-stage:
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_CLOCK_MARGIN=$(ECO_HOLD_CLOCK_MARGIN) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
 	  $(call eco_timed,6_0_eco_shift_FF) \
 	  $(ORFS) CORNERS=fast run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift_FF
-	@input=$(FLOW_RESULTS)/6_0_eco_shift_FF.odb; round=1; release=; \
+	$(MAKE) --no-print-directory eco-rounds ECO_ROUNDS_INPUT=$(FLOW_RESULTS)/6_0_eco_shift_FF.odb ECO_ROUNDS_FIRST=1
+	$(MAKE) --no-print-directory eco-leaf-parasitics
+	ECO_INPUT_ODB=$(FLOW_RESULTS)/6_1_fill.odb ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) \
+	  ECO_LEAF_SPEF=$(FLOW_ROOT)/build/$(ECO_LEAF_FLOW)-source/parasitics/TT.spef \
+	  ECO_CLOCK_SETUP_ROOM=$(ECO_CLOCK_SETUP_ROOM) $(call eco_timed,6_0_eco_leaf) \
+	  $(ORFS) CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_leaf.tcl RUN_LOG_NAME_STEM=6_0_eco_leaf
+	@if [ -s $(FLOW_REPORTS)/6_0_eco_leaf_nets.txt ]; then \
+	  next=$$(($$(ls $(FLOW_LOGS)/6_0_eco_route_*.log | wc -l) + 1)); \
+	  $(MAKE) --no-print-directory eco-rounds ECO_ROUNDS_INPUT=$(FLOW_RESULTS)/6_0_eco_leaf.odb ECO_ROUNDS_FIRST=$$next || exit 1; \
+	fi
+	$(call eco_timed,6_0_eco_finish) $(ORFS) do-6_report do-gds
+	python3 $(FLOW_ROOT)/flow/eco_patch.py $(ECO_SOURCE)/6_final.def $(FLOW_RESULTS)/6_final.def \
+	  $(FLOW_REPORTS)/6_0_eco_route_nets.txt $(FLOW_REPORTS)/6_0_eco_patch.txt
+	@grep -hE "^eco: |DRT-0199|Number of violations" $(FLOW_LOGS)/6_0_eco_*.log
+	@for time in $(FLOW_LOGS)/6_0_eco_*.time; do \
+	  printf "eco: %-9s %s, peak %s kB\n" "$$(basename $$time .time | sed 's/^6_0_eco_//')" \
+	    "$$(sed -n 's/.*Elapsed (wall clock) time (h:mm:ss or m:ss): //p' $$time)" \
+	    "$$(sed -n 's/.*Maximum resident set size (kbytes): //p' $$time)"; \
+	done
+
+# ROUTE ROUNDS
+# From ECO_ROUNDS_INPUT, numbered from ECO_ROUNDS_FIRST. A round that
+# leaves violations hands its database and its violations to the next; a
+# round left clean hands its filled database and the nets of sign-off's
+# routing misses to the next.
+eco-rounds:
+	@input=$(ECO_ROUNDS_INPUT); round=$(ECO_ROUNDS_FIRST); last=$$(($(ECO_ROUNDS_FIRST) + $(ECO_ROUTE_ROUNDS) - 1)); release=; \
 	while :; do \
-	  [ $$round -le $(ECO_ROUTE_ROUNDS) ] || { echo "eco: no clean route in $(ECO_ROUTE_ROUNDS) rounds"; exit 1; }; \
+	  [ $$round -le $$last ] || { echo "eco: no clean route in $(ECO_ROUTE_ROUNDS) rounds"; exit 1; }; \
 	  rm -f $(FLOW_RESULTS)/6_1_fill.odb; \
 	  echo "eco: route round $$round from $$input"; \
-	  ECO_ROUTE_INPUT=$$input ECO_ROUTE_ROUND=$$round ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_ITER=$(ECO_ROUTE_ITER) \
+	  ECO_ROUTE_INPUT=$$input ECO_ROUTE_ROUND=$$round ECO_ROUTE_FIRST=$(ECO_ROUNDS_FIRST) ECO_ROUTE_ROUNDS=$$last ECO_ROUTE_ITER=$(ECO_ROUTE_ITER) \
 	    ECO_ROUTE_RELEASE=$$release $(call eco_timed,6_0_eco_route_$$round) \
 	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$round || exit 1; \
 	  if [ ! -s $(FLOW_RESULTS)/6_1_fill.odb ]; then \
@@ -126,18 +167,9 @@ eco-stage:
 	    $(FLOW_REPORTS)/6_0_eco_rules_$$round.txt; status=$$?; \
 	  [ $$status -eq 0 ] && break; \
 	  [ $$status -eq 3 ] || exit 1; \
-	  if [ $$round -ge $(ECO_ROUTE_ROUNDS) ]; then \
+	  if [ $$round -ge $$last ]; then \
 	    echo "eco: sign-off's routing check still names rule misses after round $$round; sign-off judges them"; break; \
 	  fi; \
 	  input=$(FLOW_RESULTS)/6_0_eco_rules_$$round.odb; release=$(FLOW_REPORTS)/6_0_eco_rules_$$round.txt; \
 	  cp $(FLOW_RESULTS)/6_1_fill.odb $$input; round=$$((round + 1)); \
-	done
-	$(call eco_timed,6_0_eco_finish) $(ORFS) do-6_report do-gds
-	python3 $(FLOW_ROOT)/flow/eco_patch.py $(ECO_SOURCE)/6_final.def $(FLOW_RESULTS)/6_final.def \
-	  $(FLOW_REPORTS)/6_0_eco_route_nets.txt $(FLOW_REPORTS)/6_0_eco_patch.txt
-	@grep -hE "^eco: |DRT-0199|Number of violations" $(FLOW_LOGS)/6_0_eco_*.log
-	@for time in $(FLOW_LOGS)/6_0_eco_*.time; do \
-	  printf "eco: %-9s %s, peak %s kB\n" "$$(basename $$time .time | sed 's/^6_0_eco_//')" \
-	    "$$(sed -n 's/.*Elapsed (wall clock) time (h:mm:ss or m:ss): //p' $$time)" \
-	    "$$(sed -n 's/.*Maximum resident set size (kbytes): //p' $$time)"; \
 	done
