@@ -2,7 +2,7 @@ Predistorter integration notes
 ==============================
 
 The predistorter is one flat hard block, ``dpd``, with eight SRAM macros
-and 90,464 standard cells in run ``release_5``. It takes the transmit samples
+and 90,465 standard cells in run ``eco_leaf_2``. It takes the transmit samples
 on its west edge, drives the DAC and takes the feedback samples on its east
 edge, and has the APB and test ports on its south edge. The sample clock
 ``clk_smp`` enters on the east edge and the APB clock ``pclk`` on the south
@@ -13,14 +13,16 @@ block's M9 straps.
 These notes give what the top level needs to place, feed and time the block.
 The function and the derivations are in the *Predistorter specification* and
 the ports and registers in the *Predistorter interface*. Unless the text
-names another run, a figure comes from run ``release_5``: one ``make
-signoff`` from a clean checkout of commit 8d56a5f, the RTL with the mended
-learning-loop sequencer. Every own check passed, and its hand-off views
-were built from its ECO database and read by their consumer tools. The
-sign-off command ended in SIGNOFF FAIL on clock pin slew and hold behind
-one leaf clock net (section *Open items*), so this layout is not signed
-off. Release 1.0 (run ``release_4``, commit 1405b5c) is signed off, with
-the sequencer before the mend, and its figures are named as such.
+names another run, a figure comes from run ``eco_leaf_2``, the RTL with
+the mended learning-loop sequencer (commit 8d56a5f). Its flow stages are
+those of run ``release_5``, one ``make signoff`` from a clean checkout of
+8d56a5f, and its ECO stage (commit d87eb86) also splits a leaf clock net
+that the route rounds left slow. The sign-off command ended in SIGNOFF
+PASS, every own check passed, and its hand-off views were built from its
+ECO database and read by their consumer tools. No release has been made
+of this layout yet. Release 1.0 (run ``release_4``, commit 1405b5c) is
+signed off, with the sequencer before the mend, and its figures are named
+as such.
 
 Outline
 -------
@@ -31,8 +33,8 @@ leaves a margin of about 2 um on every side. Both are fixed in the flow
 settings, so an RTL change does not move the outline. The rows are the
 kit's 0.270 um rows on a 0.054 um site. How the outline follows from the
 1.2:1 aspect and 54% starting utilization is in the *Predistorter
-specification*, section *Floorplan*. In the final layout of ``release_5``
-the cells covered 12,262 um², and cells, taps and macros filled 55.0% of the
+specification*, section *Floorplan*. In the final layout of ``eco_leaf_2``
+the cells covered 12,263 um², and cells, taps and macros filled 55.0% of the
 core.
 
 Pins
@@ -42,8 +44,8 @@ Every signal pin sits on the die edge, on the M4 and M5 track grid (offset
 0.012 um, pitch 0.048 um). West and east pins are 0.096 by 0.024 um on M4,
 south pins 0.024 by 0.096 um on M5. The north edge has no pins. The team's
 pin order file gives the side and place of every bit. The table gives the
-groups and the stretch of edge that each took in ``release_5``, the same as
-in ``release_4``, ``route_p`` and ``release_1``.
+groups and the stretch of edge that each took in ``eco_leaf_2``, the same as
+in ``release_5``, ``release_4``, ``route_p`` and ``release_1``.
 
 ===== ===== ============================================= ==== =====================
 edge  layer group                                         pins span (um)
@@ -80,27 +82,27 @@ top level delivers only the two port clocks. Both are timed with a
 Every port budget counts from the mean clock arrival at the block's port
 registers, and the top level matches the neighbours' trees to that arrival
 (*Predistorter specification*, section *Port budgets*). The sign-off
-command's clocks check of ``release_5`` measured it with extracted
+command's clocks check of ``eco_leaf_2`` measured it with extracted
 parasitics:
 
 ============ ====== ============== ======== ======== ========
 clock        mode   port registers SS (ps)  TT (ps)  FF (ps)
 ============ ====== ============== ======== ======== ========
-``clk_smp``  func   163            273.7    211.9    179.0
+``clk_smp``  func   163            274.1    212.2    179.4
 ``pclk``     func   78             374.9    289.7    244.9
 ``clk_half`` func   10             292.1    225.3    189.2
 ``clk_qtr``  func   10             302.0    239.3    205.7
-``clk_smp``  shift  261            274.3    212.4    180.0
+``clk_smp``  shift  261            274.4    212.5    180.1
 ============ ====== ============== ======== ======== ========
 
-The ``clk_smp`` port registers lie within 17.8 ps of their mean at SS, 15.4
-ps at TT and 14.3 ps at FF. The ``clk_half`` and ``clk_qtr`` port registers
+The ``clk_smp`` port registers lie within 18.1 ps of their mean at SS, 15.7
+ps at TT and 14.6 ps at FF. The ``clk_half`` and ``clk_qtr`` port registers
 are the first and last flops of scan chains, whose ports are used in shift
-mode only. At SS the ``clk_smp`` mean is 11.7 ps earlier than in
-``release_4`` (285.4 ps) and 173.7 ps earlier than in ``release_1`` (447.4
+mode only. At SS the ``clk_smp`` mean is 11.3 ps earlier than in
+``release_4`` (285.4 ps) and 173.3 ps earlier than in ``release_1`` (447.4
 ps), so neighbour trees matched to an earlier run must be matched again.
 
-The clock report of ``release_5`` gives the whole trees, from the
+The clock report of ``eco_leaf_2`` gives the whole trees, from the
 ``clk_smp`` pin to the earliest and the latest register or macro clock pin.
 It takes the late arrival, with the 5% derate, on the parasitics of the
 flow's final report, so its figures lie above the sign-off command's
@@ -111,7 +113,7 @@ pin, so a divided clock's includes its divider.
 ============ ====== ================ ================ ================
 clock        limit  SS (ps)          TT (ps)          FF (ps)
 ============ ====== ================ ================ ================
-``clk_smp``  350    273.2 to 330.4   209.2 to 257.2   174.8 to 219.6
+``clk_smp``  350    273.2 to 330.4   209.2 to 254.1   174.8 to 213.3
 ``clk_half`` 420    296.8 to 329.7   226.3 to 254.2   186.9 to 215.2
 ``clk_qtr``  420    304.7 to 350.6   239.0 to 279.2   204.3 to 241.8
 ``pclk``     none   397.3 to 406.0   306.5 to 313.8   258.6 to 265.3
@@ -169,7 +171,7 @@ Flat timing at the top level
 We built a trial top level around the release 1.0 views to see what the
 top level will see (record *Trial integration of the predistorter
 block*, ``make integration-trial``). The trial has not been repeated on
-the views of ``release_5``. It holds the block as a hard macro,
+the views of the mended RTL's layout. It holds the block as a hard macro,
 the neighbours' port registers of every interface beside the pins, and a
 top tree from its own ``clk_smp`` and ``pclk`` pins, balanced at SS to the
 block pin's arrival plus the published port-register arrival. It was
@@ -233,7 +235,7 @@ Power
 The supply pins are the block's M9 straps: nine VDD and nine VSS, 1.6 um
 wide, over the full core height (y = 2.160 to 162.270 um). The VSS straps
 are centred at x = 4.052 + 21.6 k um and the VDD straps at
-x = 6.152 + 21.6 k um, for k = 0 to 8. The final DEF of ``release_5`` has
+x = 6.152 + 21.6 k um, for k = 0 to 8. The final DEF of ``eco_leaf_2`` has
 exactly these straps.
 
 The chip grid's bumps stand about 50 um apart for each rail, and each must
@@ -260,7 +262,7 @@ analysed again.
 * The static drop limit is 3% of the supply per rail at SS, measured from
   the feed points. The chip grid's own drop to the bumps adds to it and is
   the top level's share.
-* ``release_5`` has 2.53% (15.9 mV) on VDD and 2.49% (15.7 mV) on VSS, both
+* ``eco_leaf_2`` has 2.53% (15.9 mV) on VDD and 2.49% (15.7 mV) on VSS, both
   worst at ``u_tbl_cross_a`` (``release_4``: 2.54% and 2.49%), with the grid of commit 9dfebfa (the grid
   script has not changed since).
   ``release_1`` had 10.18% and 7.90% with the grid of commit f4f8171.
@@ -268,14 +270,14 @@ analysed again.
 Routing layers and keep-outs
 ----------------------------
 
-* Signals route on M2 to M7. In ``release_5`` they took 476 mm of wire:
+* Signals route on M2 to M7. In ``eco_leaf_2`` they took 476 mm of wire:
   129.3 mm on M2, 206.2 on M3, 79.7 on M4, 34.0 on M5, 26.0 on M6 and 0.7 on
   M7, and none above M7.
 * The global route asks for M4 to M7 on clock nets, but the range held the
-  upper tree only. In the final DEF of ``release_5`` the 74 clock nets whose
-  every load is a clock buffer or inverter (4.8 mm) lie 98.3% on M4 to M7,
-  and the 330 clock nets that reach a register, clock gate or macro clock
-  pin (12.9 mm) lie 90.9% on M2 and M3. (The figures of ``release_4``, 49
+  upper tree only. In the final DEF of ``eco_leaf_2`` the 74 clock nets whose
+  every load is a clock buffer or inverter (4.8 mm) lie 98.2% on M4 to M7,
+  and the 331 clock nets that reach a register, clock gate or macro clock
+  pin (12.9 mm) lie 91.0% on M2 and M3. (The figures of ``release_4``, 49
   and 363 nets with 78.5% on M2 and M3, and of ``route_p``, 69 and 317
   nets, came from other counts and do not compare.)
 * The grid has rails on M1 and M2 and straps on M5, M6, M7, M8 and M9, each
@@ -306,7 +308,7 @@ instance                macro                  size (um)      lower left (um)   
 ``u_cov_b``             ``fakeram7_128x64``    16.72 x 21.60  (67.770, 2.160)     R0     clk_qtr
 ======================= ====================== ============== =================== ====== ==========================
 
-The places are those of ``release_5``, the same as in ``release_4``,
+The places are those of ``eco_leaf_2``, the same as in ``release_5``, ``release_4``,
 ``route_p`` and ``release_1``. In the
 layout each instance is ``u_macro`` inside the wrapper named above.
 The kit gives these macros a typical Liberty view only and no layout, which
@@ -315,7 +317,7 @@ makes several figures estimates:
 * Timing through a macro uses the typical view at every corner with a 10%
   derate (*Predistorter specification*, section *Timing sign-off*), so
   every slack on a path to or from a macro pin is an estimate.
-* Of the 65.6 mW, the 46.1 mW in the macros is their typical Liberty power
+* Of the 65.5 mW, the 46.1 mW in the macros is their typical Liberty power
   plus the 4 mW for each table macro and 2 mW for each other macro that the
   specification assigns. The drop figures rest on it.
 * The GDS holds the eight macros as empty cells. DRC and LVS have seen only
@@ -334,7 +336,7 @@ dividers and ``pclk`` to the ``clk_smp`` pin, so every chain shifts on
 functional mode each chain belongs to one clock:
 
 ========= ============ ================================ ==================
-chains    func clock   flops per chain (``release_5``)    inverting chains
+chains    func clock   flops per chain (``eco_leaf_2``) inverting chains
 ========= ============ ================================ ==================
 0 to 4    ``clk_half`` 568, 568, 568, 568, 565          4
 5 to 9    ``clk_qtr``  580, 579, 579, 579, 578          6, 7, 8
@@ -343,11 +345,12 @@ chains    func clock   flops per chain (``release_5``)    inverting chains
 ========= ============ ================================ ==================
 
 The lengths are those reported by scan stitching in the placement log of
-``release_5``, 8,876 flops in all (8,877 in ``release_4``). An inverting chain returns its input
+``release_5``, whose placement ``eco_leaf_2`` carries, 8,876 flops in all
+(8,877 in ``release_4``). An inverting chain returns its input
 inverted at ``scan_out``. The polarity follows from the layout and changes
 between runs (chains 10 to 13 did not invert in ``release_1``). The longest
 chain takes 613 shift cycles, 6.13 us at 100 MHz. The scan shift simulation
-of ``release_5`` shifted a pattern through all 16 chains of the final netlist
+of ``eco_leaf_2`` shifted a pattern through all 16 chains of the final netlist
 at 10 ns with both resets asserted, and every chain returned it.
 
 Only the shift is constrained. A capture cycle (``test_mode`` at 1 and
@@ -357,21 +360,17 @@ generated.
 Open items
 ----------
 
-Each of these stands in the README's open list with its figure. The first
-is part of the sign-off and stands in the sign-off pending list.
+Each of these stands in the README's open list with its figure. None is
+part of the sign-off, and the sign-off pending list is empty.
 
 ========================================== ================================= ======================
 item                                       figure                            run
 ========================================== ================================= ======================
-slow leaf after the ECO route              clock pin slew 88.7 ps at TT      ``release_5``
-                                           against 60 on 12 pins of
-                                           ``clknet_leaf_45_clk_smp_regs``,
-                                           hold -11.9 ps at FF on the same
-                                           registers
 ``pready`` while ``presetn`` is asserted   stays high until the next         RTL of commit 2d11bcc
                                            ``pclk`` edge
-cell count                                 90,464 against the plan's 50,000  ``release_5``
-timing margins                             setup +4.3 ps at SS; in           ``release_5``,
+cell count                                 90,465 against the plan's 50,000  ``eco_leaf_2``
+timing margins                             setup +4.3 ps at SS and hold      ``eco_leaf_2``,
+                                           +2.3 ps at FF; in
                                            ``release_4`` setup +2.5 ps at    ``release_4``
                                            SS and hold +3.3 ps at FF, and
                                            flat top-level timing the same
@@ -387,7 +386,7 @@ abstract pin clearance                     48 nm round each pin, too little  ``i
 hold on the reset synchronizer's second stage behind an ECO clock buffer,
 clock slew at TT on the ``u_apb.prdata`` leaf, and the views' boundary
 difference on ``scan_in`` to ``clk_smp`` hold) each pass in ``route_q``,
-``release_4`` and ``release_5`` (README, section *Status*; records *Trial
+``release_4``, ``release_5`` and ``eco_leaf_2`` (README, section *Status*; records *Trial
 run route_q* and *Release run release_4*). In the trial top level, flat timing read
 hold inside the block as the block alone does (section *Flat timing at the
 top level*).
@@ -414,11 +413,12 @@ For the hand-over itself:
   that corner's insertion, and the pin order), ``make views-check`` reads
   each view with its consumer tool, and ``make views-boundary`` compares
   each model's port timing with flat timing of the netlist.
-* On ``release_5`` the views were built and read by ``make
+* On ``eco_leaf_2`` the views were built and read by ``make
   signoff-checks`` without an error, and every model agreed with flat
   timing within 5 ps in both modes at SS, TT and FF, at worst by 2.8 ps
-  (``scan_in`` to ``clk_smp`` hold at SS in func, the interface that missed
-  in ``release_3``: 53.5 ps flat, 54.1 ps in the model). The models carry the
+  (DAC output setup at SS in func). The interface that missed in
+  ``release_3``, ``scan_in`` to ``clk_smp`` hold at SS in func, read 53.8
+  ps flat and 54.4 ps in the model. The models carry the
   block's derates, so the top level sets the block instance's own derate
   to 1. In functional mode the models have
   no arcs for scan chains 0 to 9, which run on clocks made inside the

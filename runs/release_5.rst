@@ -133,3 +133,12 @@ The misses stand in ``signoff/pending``.
 
 ``runs/signoff.csv`` keeps the record of ``route_q``. The run wrote its own
 figures there in its clone, and they are not committed.
+
+Follow-up
+---------
+
+A later count on ``eco_leaf``'s second-round database showed the patches
+gone after ``extract_parasitics`` (158,917 RECT shapes before, none after).
+Commit d87eb86 brings the session back on sign-off's own parasitics of the
+last round's filled database, and run ``eco_leaf_2`` on this clone ended in
+SIGNOFF PASS (record *Run eco_leaf_2*).

@@ -13,7 +13,7 @@ registers are 32-bit APB.
 
 ![routed block](runs/routed.png)
 
-The picture shows the run `release_5` (ECO database `flow-eco`),
+The picture shows the run `eco_leaf_2` (ECO database `flow-eco`),
 drawn by `make picture` from its final DEF. Macros are outlined and named,
 standard cells are shaded by unit, and the signal wires on M5 to M7 and the
 M9 supply straps are drawn faint. Synthesis flattens the design, so only
@@ -24,31 +24,40 @@ group of their own, and 51 cells are left without a unit.
 
 ## Status
 
-**The current RTL (commit 8d56a5f) mends two faults of the learning-loop
-sequencer, and its layout is not signed off yet.** The run `release_5`
-(record `runs/release_5.rst`) ran `make signoff FLOW_CORES=12
-ECO_CORES=14 SIGNOFF_CORES=12` once in a fresh clone of commit 8d56a5f
-with an empty build folder, in 2 h 51 min (30.9 GB peak). The sign-off
-command ended in
+**The current RTL, with the mended learning-loop sequencer of commit
+8d56a5f, is signed off in run `eco_leaf_2`.** The run (record
+`runs/eco_leaf_2.rst`) was `make signoff FLOW_CORES=12 ECO_CORES=14
+SIGNOFF_CORES=12` at commit d87eb86 in the clone of run `release_5`, whose
+flow stages had been built there from an empty build folder at commit
+8d56a5f (record `runs/release_5.rst`). The flow stages found their inputs
+unchanged by their content stamps, so the run started at the ECO stage. It
+took 1 h 53 min and ended in
 
-    SIGNOFF FAIL dpd (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Both failures lie on one leaf clock net, `clknet_leaf_45_clk_smp_regs`,
-which the ECO stage routed again after its clock session moved a register
-off it. Twelve of its clock pins read 88.7 ps of slew at TT against 60,
-where the route before the ECO stage read 33.8 ps, and hold into the same
-registers misses by 11.9 ps at FF and 1.0 ps at TT in both modes. The
-three items stand in `signoff/pending` with their figures, and `signoff
-run signoff/dpd.toml --only slack,clocks` on the run's database read both
-checks as OPEN with them. Every other
-check of the command passed, the lock among them, and every own check
-passed (hand-off views, clock report, SLVT share, floorplan and scan
-targets, phase, scan shift and four-state simulations). The figures in
-the targets table below come from `release_5` unless another run is
-named. Commits after 8d56a5f leave every file that the flow and the ECO
+The lock check compared the limits and passed, the pending list was
+empty, and every own check passed (hand-off views, clock report, SLVT
+share, floorplan and scan targets, phase, scan shift and four-state
+simulations). The figures in the targets table below and in the
+integration notes come from `eco_leaf_2` unless another run is named,
+and the run's record `runs/signoff.csv` is committed.
+
+`release_5` is the same layout up to the ECO stage, and it failed slack
+and clocks on one leaf clock net, `clknet_leaf_45_clk_smp_regs`, which
+the ECO route rounds had laid anew: 12 clock pins read 88.7 ps of slew at
+TT against 60, and hold into them missed by 11.9 ps at FF. The ECO stage
+of d87eb86 now times the routed database at TT on sign-off's own
+parasitics after the route rounds and splits such a leaf onto a second
+buffer, whose nets get route rounds of their own. In `eco_leaf_2` the
+worst clock pin reads 52.0 ps and hold is met, +2.3 ps at FF. The
+commits between 8d56a5f and d87eb86 add the bench scenarios, the model,
+documents and records, and leave every file that the flow and the ECO
 stage read as it was (209adbf changed the ECO stage and 7317b9d took the
-change out again), and add the bench scenarios, the model, the pending
-list, documents and records.
+change out again).
+
+No release has been made of the mended RTL yet. A release needs one
+clean-checkout `make signoff SIGNOFF_RUN_FLAGS=--release` against the
+committed record, as release 1.0 had.
 
 **Release 1.0 is commit 1405b5c, and the block is signed off on it, with
 the sequencer before the mend.** The
@@ -161,6 +170,14 @@ Closed:
   sets the time: its technology mapping runs on one core for 6 to 11
   minutes, and CI runs it in full because the floorplan check judges the
   synthesized netlist.
+* For the mended RTL: SIGNOFF PASS of `dpd` in func and shift at SS, TT
+  and FF (`eco_leaf_2`, above): the ECO stage in four route rounds, the
+  last three judged by sign-off's routing check (8 misses after round 2,
+  none after rounds 3 and 4), clock pin slew at most 52.0 ps at TT, setup
+  +4.3 ps at SS, hold +2.3 ps at FF. The clock report passed: insertion at
+  SS 330.4 / 329.7 / 350.6 ps, skew at most 57.1 ps, crossing pairs 38.5
+  ps at SS. SLVT share 9.1%; floorplan and scan targets; scan shift
+  through all 16 chains.
 * For release 1.0, with the sequencer before the mend: SIGNOFF PASS of
   `dpd` in func and shift at SS, TT and FF from one clean-checkout `make
   signoff` (`release_4`, commit 1405b5c, above):
@@ -178,15 +195,16 @@ Closed:
 * Hand-off views (`make views`): GDS, LEF abstract, Liberty models per
   mode and corner (with a second library of the earliest outputs),
   netlist, SPEF, stand-alone SDC per mode and corner, and the pin order.
-  `make signoff` built them from `release_5`'s ECO database and read each
+  `make signoff` built them from `eco_leaf_2`'s ECO database and read each
   with its consumer tool without an error, and the boundary comparison
   held every model within 5 ps of flat timing in both modes at SS, TT and
   FF (worst 2.8 ps; `release_4`: within 5 ps as well; records
-  `runs/handoff_views.rst`, `runs/release_5.rst`). Integration notes in
+  `runs/handoff_views.rst`, `runs/eco_leaf_2.rst`). Integration notes in
   `doc/integration.rst`.
 * Trial integration (`make integration-trial`, record
   `runs/integration_trial.rst`, run `integration_trial` on the views of
-  `release_4`, 45 min 35 s on 4 threads; not repeated on `release_5`): a
+  `release_4`, 45 min 35 s on 4 threads; not repeated on the mended RTL's
+  layout): a
   top level with the block as a
   hard macro, the neighbours' port registers of every interface and a top
   clock tree balanced to the published port-register arrival, placed and
@@ -199,17 +217,7 @@ Closed:
   comparison fails on a missing, empty or unreadable report
   (`make integration-trial-selftest`).
 
-Open in the sign-off (`signoff/pending`, run `release_5`):
-
-* Clock pin slew 88.7 ps at TT against 60 on 12 pins of
-  `clknet_leaf_45_clk_smp_regs`, and hold -11.9 ps at FF and -1.0 ps at TT
-  on the same registers, in both modes. The ECO stage routed the leaf again
-  and none of its sessions times the new route (record
-  `runs/release_5.rst`). A session that splits such a leaf after the route
-  rounds mended both in a trial, but in its run `eco_leaf` sign-off's
-  routing check then named 29,970 misses on held nets, whose wire patches
-  the session's own extraction had most likely stripped (0 left in its
-  database), and the session was taken out again (commit 7317b9d).
+Open in the sign-off: nothing. `signoff/pending` is empty.
 
 Open, outside the sign-off:
 
@@ -221,10 +229,12 @@ Open, outside the sign-off:
   while the loop runs. A stop in `STATE` 6 leaves averaged weights that no
   table holds yet. Both follow the specification and were found by reading
   (record `runs/sequencer_hold.rst`).
-* The block is 90,464 cells in `release_5` (90,286 in `release_4`)
+* No release of the mended RTL (above).
+* The block is 90,465 cells in `eco_leaf_2` (90,286 in `release_4`)
   against the plan's 50,000.
-* The margins are thin: setup +4.3 ps at SS in `release_5`, and +2.5 ps at
-  SS and hold +3.3 ps at FF in `release_4`, worst over both modes. In the
+* The margins are thin: setup +4.3 ps at SS and hold +2.3 ps at FF in
+  `eco_leaf_2`, and +2.5 ps and +3.3 ps in `release_4`, worst over both
+  modes. In the
   trial top level `integration_trial` on `release_4`'s views, hold and
   setup inside the block read flat as alone in both modes at SS, TT and FF
   (above).
@@ -239,7 +249,7 @@ Open, outside the sign-off:
   read a copy with 96 nm. The abstract is unchanged.
 * In the ECO stage, sign-off's routing check names misses after the first
   clean route round (9 and then 2 in `route_q` and `release_4`, 8 in
-  `release_5`), which cost more rounds and checks. The cause is traced (the
+  `release_5` and `eco_leaf_2`), which cost more rounds and checks. The cause is traced (the
   held copy of the wiring lacks the wires' patches) and fixed in
   `eco/margin_route.tcl`, which no stage runs. It was run at commit
   dcfdf90 on the first-round input of `release_4`'s ECO stage (release
@@ -250,8 +260,8 @@ Open, outside the sign-off:
   it, were not carried out: the trial integration gives a flat allowance of
   0 ps in every mode and corner, so there is no margin for such an ECO to
   add (*Predistorter specification*, section *Timing sign-off*).
-* The leaf clock nets lie mostly on M2 and M3 (90.9% of their wire in
-  `release_5`, 78.5% in `release_4`),
+* The leaf clock nets lie mostly on M2 and M3 (91.0% of their wire in
+  `eco_leaf_2`, 78.5% in `release_4`),
   although the global route asks for M4 to M7 on clock nets
   (*Predistorter integration notes*, section *Routing layers and
   keep-outs*).
@@ -291,34 +301,34 @@ the `muted` run (`SEARCH_PEAK` with branch A silent) catches
 |---|---|---|---|
 | transmit in to DAC out, both branches | at most 12 cycles, equal | 10 and 10 | bench, `+test=workload` |
 | window accumulation | at most 22,528 `clk_half` cycles | 10,240 | bench, `+test=workload` |
-| bench on RTL and netlists | 12 runs pass | pass on RTL, synthesized and final netlist | `release_5` (`release_4` on the RTL before the mend) |
-| coverage | 90% lines and branches | 98.46% and 97.92% | `release_5`, `make test` at 5fd1e2e (`release_4`: 97.75% and 97.21%) |
-| mutants | 85% of 30, 70% of 20 | 90.0% and 100% (three survivors, above) | `release_5`, `make test` at 5fd1e2e (`release_4`: 93.3% and 100%) |
-| dividers in a fixed phase, swap in each `clk_qtr` phase | pass | pass | `make phase`, `release_5` |
-| no unknown control output after reset | pass | pass | `make xcheck`, `release_5` |
-| starting utilization | 54% | 54.3%, outline fixed at 196.569 by 164.468 um (32,329.3 um², limit 32,400) | `place_e8_split`, commit 5e913b3; `route_p`, `release_5` |
-| placed cells | about 50,000 | 87,124 placed, 90,464 after the ECO stage | `release_5` (`release_4`: 86,790 and 90,286) |
-| clk_smp WNS at placement | at least -42 ps | -10.7 ps (`place_p` without the floorplan margin: -56.3 ps) | `release_5` (`release_4`: -20.8 ps) |
+| bench on RTL and netlists | 12 runs pass | pass on RTL, synthesized and final netlist | `eco_leaf_2` (`release_4` on the RTL before the mend) |
+| coverage | 90% lines and branches | 98.46% and 97.92% | `eco_leaf_2`, `make test` at 5fd1e2e (`release_4`: 97.75% and 97.21%) |
+| mutants | 85% of 30, 70% of 20 | 90.0% and 100% (three survivors, above) | `eco_leaf_2`, `make test` at 5fd1e2e (`release_4`: 93.3% and 100%) |
+| dividers in a fixed phase, swap in each `clk_qtr` phase | pass | pass | `make phase`, `eco_leaf_2` |
+| no unknown control output after reset | pass | pass | `make xcheck`, `eco_leaf_2` |
+| starting utilization | 54% | 54.3%, outline fixed at 196.569 by 164.468 um (32,329.3 um², limit 32,400) | `place_e8_split`, commit 5e913b3; `route_p`, `release_5`, `eco_leaf_2` |
+| placed cells | about 50,000 | 87,124 placed, 90,465 after the ECO stage | placement of `release_5`, ECO stage of `eco_leaf_2` (`release_4`: 86,790 and 90,286) |
+| clk_smp WNS at placement | at least -42 ps | -10.7 ps (`place_p` without the floorplan margin: -56.3 ps) | `release_5`, whose placement `eco_leaf_2` carries (`release_4`: -20.8 ps) |
 | clk_half WNS at placement | at least -83 ps | +38.9 ps (`place_p`: -35.4 ps) | `release_5` (`release_4`: +26.2 ps) |
 | clk_qtr WNS at placement | at least -167 ps | +339.6 ps (`place_p`: +339.4 ps) | `release_5` (`release_4`: +316.9 ps) |
-| SLVT share | at most 35% of cells | 9.1% (8,189 of 90,464) | `release_5` (`release_4`: 9.7%) |
-| setup, both modes, SS/TT/FF | no violation | met, +4.3 ps at SS | `release_5` (`release_4`: +2.5 ps) |
-| hold, both modes, SS/TT/FF | no violation | not met: -11.9 ps at FF on 5 endpoints and -1.0 ps at TT on one, behind the slow leaf below; +15.2 ps at SS | `release_5` (`release_4`: met, +3.3 ps at FF) |
-| clock pin slew at TT | at most 60 ps (sign-off) | not met: 88.7 ps on 12 pins of one leaf that the ECO stage routed again | `release_5` (`release_4`: 52.0 ps) |
-| insertion delay at SS | 350 / 420 / 420 ps | 330.4 / 329.7 / 350.6 ps (func) | clock report on `release_5` (`release_4`: 344.4 / 355.5 / 360.3; `release_1`: 516.6 / 547.7 / 491.2) |
-| skew within each clock | 80 ps | at most 57.1 ps | clock report on `release_5` (`release_4`: 58.7 ps) |
-| crossing latency match | 40 ps | 38.5 / 35.1 / 32.8 ps at SS / TT / FF | clock report on `release_5` (52.6 ps at SS before the ECO stage; `release_4`: 34.4 ps) |
-| routing | no overflow, no violation | 0 and 0 from the router; sign-off's routing check passes (the ECO stage's corner spacing misses routed again between rounds) | `release_5`, `release_4` |
-| static IR drop at SS | at most 3% per rail | 2.53% on the worst rail | `release_5` (`release_4`: 2.54%; `release_1`: 10.18% and 7.90%) |
-| power on the bench workload | figure | 65.5 mW (estimate, 46.1 mW in the macros) | `release_5` (`release_4`: 65.6 mW) |
-| DRC, LVS | clean | DRC clean in the judged rules on 68 of 340 windows (113,395 markers in 19 rules that stock blocks break too, not judged), LVS pass | `release_5` (`release_4`: 112,172 markers in 17 rules) |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL, 26 checks pass, slack and clocks fail on the items in `signoff/pending` | `release_5`, commit 8d56a5f (`release_4`, commit 1405b5c, RTL before the mend: SIGNOFF PASS with the release bars, 28 checks pass) |
+| SLVT share | at most 35% of cells | 9.1% (8,190 of 90,465) | `eco_leaf_2` (`release_4`: 9.7%) |
+| setup, both modes, SS/TT/FF | no violation | met, +4.3 ps at SS | `eco_leaf_2` (`release_4`: +2.5 ps) |
+| hold, both modes, SS/TT/FF | no violation | met, +2.3 ps at FF, +9.9 ps at TT, +22.3 ps at SS (func) | `eco_leaf_2` (`release_5`: -11.9 ps at FF behind one slow leaf; `release_4`: +3.3 ps at FF) |
+| clock pin slew at TT | at most 60 ps (sign-off) | 52.0 ps | `eco_leaf_2` (`release_5`: 88.7 ps on 12 pins of one leaf that the ECO stage routed again; `release_4`: 52.0 ps) |
+| insertion delay at SS | 350 / 420 / 420 ps | 330.4 / 329.7 / 350.6 ps (func) | clock report on `eco_leaf_2` (`release_4`: 344.4 / 355.5 / 360.3; `release_1`: 516.6 / 547.7 / 491.2) |
+| skew within each clock | 80 ps | at most 57.1 ps | clock report on `eco_leaf_2` (`release_4`: 58.7 ps) |
+| crossing latency match | 40 ps | 38.5 / 35.1 / 32.8 ps at SS / TT / FF | clock report on `eco_leaf_2` (52.6 ps at SS before the ECO stage; `release_4`: 34.4 ps) |
+| routing | no overflow, no violation | 0 and 0 from the router; sign-off's routing check passes (the ECO stage's corner spacing misses routed again between rounds) | `eco_leaf_2`, `release_4` |
+| static IR drop at SS | at most 3% per rail | 2.53% on the worst rail | `eco_leaf_2` (`release_4`: 2.54%; `release_1`: 10.18% and 7.90%) |
+| power on the bench workload | figure | 65.5 mW (estimate, 46.1 mW in the macros) | `eco_leaf_2` (`release_4`: 65.6 mW) |
+| DRC, LVS | clean | DRC clean in the judged rules on 68 of 340 windows (113,395 markers in 19 rules that stock blocks break too, not judged), LVS pass | `eco_leaf_2` (`release_4`: 112,172 markers in 17 rules) |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks pass | `eco_leaf_2`, commit d87eb86 on the flow stages of commit 8d56a5f (`release_4`, commit 1405b5c, RTL before the mend: SIGNOFF PASS with the release bars, 28 checks pass) |
 
 Figures through a macro rest on its typical-only view and are estimates. The
 clock report used the parasitics of the flow's final report.
 
-The DRC figure covers a sample of the block, not all of it. In `release_5`,
-as in `release_4`, `release_3`, `eco_p3`, `route_p` and `release_1`, the
+The DRC figure covers a sample of the block, not all of it. In `eco_leaf_2`,
+as in `release_5`, `release_4`, `release_3`, `eco_p3`, `route_p` and `release_1`, the
 sign-off command's drc check held the final GDS to the database over the
 whole die (no wire or cell missing) and then ran the flow's KLayout deck for
 ASAP7, 258 rules, on 68 of the die's 340 windows. The windows are the die cut
@@ -328,8 +338,8 @@ draws another set). Of the 258 rules, 48 are rules that stock ASAP7 blocks
 break too, which the command counts but does not judge: the cell-level rules
 of the kit's cells, spacing rules of M4 to M7 and spacing, width and
 enclosure rules of M8 and M9 that the technology LEF does not give the
-router, and the via array rules under the supply straps. In `release_5` the
-113,395 markers fall in 19 of them (112,172 in 17 in `release_4`, 112,220
+router, and the via array rules under the supply straps. In `eco_leaf_2`, as
+in `release_5`, the 113,395 markers fall in 19 of them (112,172 in 17 in `release_4`, 112,220
 in `release_3`, 112,204 in 18 in `eco_p3`, 112,196 in `route_p`, and
 31,090 in 20 in `release_1`, before the denser M7 and M5 straps of the new
 grid added via array markers). The other
@@ -379,7 +389,7 @@ Only SIGNOFF PASS from `signoff run signoff/dpd.toml` is signed off.
 | `make synth`, `make place` | flow through synthesis or detailed placement into `build/flow/` |
 | `make ci-flow`, `make early` | flow through global placement with its checks, and `signoff run --early` on it |
 | `make cts`, `make global-route`, `make route`, `make finish` | the later flow stages, through GDS |
-| `make eco FLOW_NAME=NAME` | ECO stage on a routed flow folder, into `build/NAME-eco`, one corner a session with sign-off's SPEF: crossing latencies, slow nets and setup at SS, hold at FF, shift-mode hold at SS and FF, then a detailed route of the changed nets only, in up to five rounds, each round the router leaves clean judged by sign-off's routing check and the nets of its misses routed again in the next; it stops if the last round leaves a router violation (records `runs/eco_stage.rst`, `runs/eco_route_p.rst`, `runs/clock_crossing.rst`) |
+| `make eco FLOW_NAME=NAME` | ECO stage on a routed flow folder, into `build/NAME-eco`, one corner a session with sign-off's SPEF: crossing latencies, slow nets and setup at SS, hold at FF, shift-mode hold at SS and FF, then a detailed route of the changed nets only, in up to five rounds, each round the router leaves clean judged by sign-off's routing check and the nets of its misses routed again in the next; it stops if the last round leaves a router violation. After the rounds, a session at TT on sign-off's parasitics of the routed database splits each leaf clock net with a register clock pin over 57 ps onto a second buffer, and the split nets get rounds of their own (records `runs/eco_stage.rst`, `runs/eco_route_p.rst`, `runs/clock_crossing.rst`, `runs/eco_leaf_2.rst`) |
 | `make clock-report`, `make slvt-share` | clock report and SLVT share on a layout, each with a `-selftest` target |
 | `make views FLOW_NAME=NAME` | hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for both modes, pin order) into `build/NAME/views/`; `make views-check` reads each with its consumer tool (record `runs/handoff_views.rst`) |
 | `make integration-trial` | the trial top level around the views in `INTEGRATION_VIEWS` (default `build/flow-eco/views`), placed and routed into `build/integration`, timed flat, with the models and the block alone at SS, TT and FF in both modes, compared by class into `build/integration/comparison.rst`; `make integration-trial-selftest` must fail on broken reports (record `runs/integration_trial.rst`) |
