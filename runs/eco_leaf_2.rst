@@ -85,6 +85,15 @@ parasitics check, the session, round 4 and sign-off's routing check
 (pass), then ``signoff run --only slack,clocks`` on the result, which
 passed both checks with the figures above.
 
+The session's slew check also counts clock gates. On the final database,
+an OpenROAD session on sign-off's ``TT.spef`` read 52.0 ps at
+``u_swap.swap_offset_q[10]/CLK``, as sign-off does, and 153 ps at the
+``CLK`` pin of the solver's clock gate ``u_clocks.u_solve_gate.u_icg``,
+which ``clk_qtr_root9530`` feeds from its repeater about 150 um east.
+Sign-off's clocks check judges register clock pins only, and the pin meets
+the electrical check's 320 ps. The net has two loads, so the split leaves
+it alone.
+
 Not done here: the run restarts at the ECO stage, so the flow stages come
 from ``release_5``. The hold margin at FF is 2.3 ps, thinner than release
 1.0's 3.3 ps. The run wrote its figures to ``runs/signoff.csv``, and that

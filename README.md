@@ -160,8 +160,9 @@ Closed:
   (record `runs/place_margin.rst`) and in `release_3` and `release_4`,
   whose placement databases are identical.
 * CI (`.ci/run`, `make -j2 ci`) on a clean clone with an empty HOME,
-  against the 20-minute aim: exit 0 in 644 s at commit 52ec6b5 alone (the
-  later commits change only the README). Earlier: 565 s at 10a9d37 and
+  against the 20-minute aim: exit 0 in 696 s at commit da844dd beside a
+  layout run on 12 threads (the later commits change only the README and
+  records). Earlier: 644 s at 52ec6b5 alone, 565 s at 10a9d37 and
   542 s at 63988ba beside `release_5`'s runs, 1,150 s at af5c6ec beside a
   four-thread ECO trial, 1,059 s at 52df0b3 alone, 1,108 s at b82d2b8
   alone, 881 s at 0316dc6 beside `route_q`'s ECO stage, 1,049 s at
@@ -260,6 +261,16 @@ Open, outside the sign-off:
   it, were not carried out: the trial integration gives a flat allowance of
   0 ps in every mode and corner, so there is no margin for such an ECO to
   add (*Predistorter specification*, section *Timing sign-off*).
+* The `clk_qtr` root net `clk_qtr_root9530` runs about 150 um from its
+  repeater at the east edge (`clkroot_clk_qtr9541`, x = 191.9 um) to the
+  tree's first buffer and the solver's clock gate in the west. The gate's
+  `CLK` pin reads 153 ps of slew at TT in an OpenROAD session on
+  sign-off's parasitics of `eco_leaf_2`, where register clock pins read
+  52.0 ps at most. Sign-off's clocks check judges register clock pins and
+  its electrical check the 320 ps limit, which the pin meets, and the
+  `clk_qtr` insertion meets its limit (350.6 ps at SS against 420). The
+  ECO stage's leaf split leaves this net alone (two loads), and no repeater
+  was added.
 * The leaf clock nets lie mostly on M2 and M3 (91.0% of their wire in
   `eco_leaf_2`, 78.5% in `release_4`),
   although the global route asks for M4 to M7 on clock nets
