@@ -766,7 +766,10 @@ sign-off timing itself. It is checked in ``func`` and ``shift`` at the slow,
 typical and fast corners with extracted parasitics, 5% derates on cells and
 nets and 10% on the macros, which have a typical view only.
 
-The ECO stage repairs hold to 3 ps in every mode and corner. A margin for
+The ECO stage repairs hold to 3 ps in every mode and corner, timing the
+nets that it changes on placement estimates, so the routed block can read
+a little less. Run ``eco_leaf_2`` reads +2.3 ps at FF, on the capture
+unit's write data into its macro. A margin for
 flat top-level timing comes on top of that only where flat timing reads
 hold or setup inside the block worse than the block alone. We measured
 that loss on a trial top level built around the release 1.0 views, with a
@@ -794,7 +797,7 @@ starts and ends inside the block. The top drives the clock pin with about
 half the slew of the ``BUFx2_ASAP7_75t_R`` that the block's constraints
 assume, which speeds the launch and the capture tree alike, so it too
 cancels. The flat allowance is therefore 0 ps in every mode and corner,
-and the block keeps the 3 ps of the ECO stage. The 4 to 6 ps that other
+and the block keeps the hold that the ECO stage leaves. The 4 to 6 ps that other
 blocks have lost in flat timing did not appear here under three
 conditions, which the integration notes pass on to the top level: timing
 with common-path pessimism removal, one corner a session, and both halves
