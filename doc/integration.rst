@@ -170,8 +170,8 @@ Flat timing at the top level
 
 We built a trial top level around the release 1.0 views to see what the
 top level will see (record *Trial integration of the predistorter
-block*, ``make integration-trial``). The trial has not been repeated on
-the views of the mended RTL's layout. It holds the block as a hard macro,
+block*, ``make integration-trial``), and built it again around the views
+of ``eco_leaf_2`` (record *Trial integration on the mended layout*). It holds the block as a hard macro,
 the neighbours' port registers of every interface beside the pins, and a
 top tree from its own ``clk_smp`` and ``pclk`` pins, balanced at SS to the
 block pin's arrival plus the published port-register arrival. It was
@@ -180,7 +180,8 @@ SS, TT and FF in both modes.
 
 * Inside the block, flat timing read hold and setup exactly as the block
   alone does, in both modes at every corner (worst hold +3.3 ps at FF in
-  both, no endpoint of the 300 worst any lower). The block therefore keeps
+  both on release 1.0's views and +2.3 ps on ``eco_leaf_2``'s, no endpoint
+  of the 300 worst any lower). The block therefore keeps
   no margin for flat timing beyond its own sign-off (*Predistorter
   specification*, section *Timing sign-off*).
 * That holds when the top level times with common-path pessimism removal,
@@ -194,10 +195,12 @@ SS, TT and FF in both modes.
 * The models were written with a ``BUFx2_ASAP7_75t_R`` on each clock pin,
   25 ps of slew at SS. The trial's tree gave 12 ps, so the block's own tree
   ran faster in flat timing and the models read the output ports'
-  hold up to 9 ps too high at SS and 4 ps at FF (``dac_*``, ``prdata``,
-  ``pready``, ``pslverr``), and the inputs' hold 1 to 7 ps too low. A top
-  level that uses the models must keep that margin on the outputs or time
-  them flat.
+  hold too high (``dac_*``, ``prdata``, ``pready``, ``pslverr``), by up to
+  12.9 ps at SS and 7.8 ps at FF on ``eco_leaf_2``'s views (9 and 4 ps on
+  release 1.0's), and the inputs' hold 1 to 7 ps too low. On the trial top
+  the DAC outputs then read -8.2 ps of hold flat at SS. A top level that
+  uses the models must keep 13 ps of margin on the outputs or time them
+  flat.
 * ``clock_tree_synthesis`` balances the block's clock pins with the
   models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, whose
   mean is 321.0 ps at SS for ``clk_smp`` against the published 285.4 ps at
@@ -205,7 +208,7 @@ SS, TT and FF in both modes.
   early, and the pin's tree and the neighbours' tree parted at the top
   pin, where no pessimism removal applies. The trial adds a root buffer
   ahead of both and balances the neighbours by a scripted chain.
-* Balanced at SS, neighbours of RVT cells came 37 to 39 ps early at FF
+* Balanced at SS, neighbours of RVT cells came 32 to 39 ps early at FF
   against the block's SLVT tree. The boundary hold at FF must then be
   found by the top level's own repair.
 
@@ -375,8 +378,9 @@ timing margins                             setup +4.3 ps at SS and hold      ``e
                                            SS and hold +3.3 ps at FF, and
                                            flat top-level timing the same
                                            inside the block
-models at the clock pins                   output hold up to 9 ps too high   ``integration_trial``
-                                           at SS against a sharp top tree
+models at the clock pins                   output hold up to 12.9 ps too     ``integration_trial_2``
+                                           high at SS against a sharp top
+                                           tree
 abstract pin clearance                     48 nm round each pin, too little  ``integration_trial``
                                            for OpenROAD's pin access at the
                                            top (DRT-0073); 96 nm serves

@@ -777,7 +777,9 @@ top clock tree from its own ``clk_smp`` and ``pclk`` pins, balanced to the
 published port-register arrival, and the neighbours' port registers of
 every interface (run record *Trial integration of the predistorter
 block*). Over the 300 worst endpoints of each mode and corner, flat timing
-read no endpoint worse than the block alone, in hold or in setup:
+read no endpoint worse than the block alone, in hold or in setup. The
+same trial on the views of run ``eco_leaf_2`` read the same (record *Trial
+integration on the mended layout*). On release 1.0's views:
 
 ===== ====== ========== ========= ========== ===========
 mode  corner hold alone hold flat flat loss  allowance

@@ -162,7 +162,7 @@ Closed:
 * CI (`.ci/run`, `make -j2 ci`) on a clean clone with an empty HOME,
   against the 20-minute aim: exit 0 in 696 s at commit da844dd beside a
   layout run on 12 threads (the later commits change only the README and
-  records). Earlier: 644 s at 52ec6b5 alone, 565 s at 10a9d37 and
+  records, documents and integration tables). Earlier: 644 s at 52ec6b5 alone, 565 s at 10a9d37 and
   542 s at 63988ba beside `release_5`'s runs, 1,150 s at af5c6ec beside a
   four-thread ECO trial, 1,059 s at 52df0b3 alone, 1,108 s at b82d2b8
   alone, 881 s at 0316dc6 beside `route_q`'s ECO stage, 1,049 s at
@@ -202,18 +202,21 @@ Closed:
   FF (worst 2.8 ps; `release_4`: within 5 ps as well; records
   `runs/handoff_views.rst`, `runs/eco_leaf_2.rst`). Integration notes in
   `doc/integration.rst`.
-* Trial integration (`make integration-trial`, record
-  `runs/integration_trial.rst`, run `integration_trial` on the views of
-  `release_4`, 45 min 35 s on 4 threads; not repeated on the mended RTL's
-  layout): a
+* Trial integration (`make integration-trial`, records
+  `runs/integration_trial.rst` and `runs/integration_trial_2.rst`, runs
+  `integration_trial` on the views of `release_4`, 45 min 35 s on 4
+  threads, and `integration_trial_2` on those of `eco_leaf_2`, 26 min 12
+  s): a
   top level with the block as a
   hard macro, the neighbours' port registers of every interface and a top
   clock tree balanced to the published port-register arrival, placed and
   routed by the flow and timed flat, with the block's models and the
   block alone, one corner a session. The block alone equals sign-off's
-  figures within 0.02 ps. Inside the block flat timing reads hold and setup
-  as alone in both modes at SS, TT and FF (worst hold +3.3 ps at FF flat and
-  alone; no endpoint of the 300 worst lower flat), with common-path
+  figures within 0.02 ps (0.32 ps on func setup at FF in
+  `integration_trial_2`). Inside the block flat timing reads hold and
+  setup as alone in both modes at SS, TT and FF (worst hold at FF flat and
+  alone +3.3 ps on `release_4`'s views and +2.3 ps on `eco_leaf_2`'s; no
+  endpoint of the 300 worst lower flat), with common-path
   pessimism removal on and both halves of each boundary net joined. The
   comparison fails on a missing, empty or unreadable report
   (`make integration-trial-selftest`).
@@ -235,16 +238,17 @@ Open, outside the sign-off:
   against the plan's 50,000.
 * The margins are thin: setup +4.3 ps at SS and hold +2.3 ps at FF in
   `eco_leaf_2`, and +2.5 ps and +3.3 ps in `release_4`, worst over both
-  modes. In the
-  trial top level `integration_trial` on `release_4`'s views, hold and
-  setup inside the block read flat as alone in both modes at SS, TT and FF
-  (above).
+  modes. In the trial top level on the views of either run, hold and
+  setup inside the block read flat as alone in both modes at SS, TT and
+  FF (above).
 * The hand-off models were written with a `BUFx2_ASAP7_75t_R` slew on the
   clock pins (25 ps at SS). Against the trial's sharper top tree (12 ps)
-  they read the output ports' hold up to 9 ps too high at SS and 4 ps at
-  FF (`integration_trial`). The integration notes tell the top level to
-  keep that margin on the outputs or time them flat; the views are not
-  yet rebuilt for it.
+  they read the output ports' hold too high, by up to 12.9 ps at SS and
+  7.8 ps at FF on `eco_leaf_2`'s views (`integration_trial_2`; 9 and 4 ps
+  on `release_4`'s). There the DAC outputs read -8.2 ps of hold flat at SS
+  in the trial top, which its own repair left. The integration notes tell
+  the top level to keep 13 ps on the outputs or time them flat; the views
+  are not yet rebuilt for it.
 * The LEF abstract leaves 48 nm round each pin, and OpenROAD's pin access
   at the trial top stopped on it (`DRT-0073` on `u_dpd/clk_smp`); the top
   read a copy with 96 nm. The abstract is unchanged.
