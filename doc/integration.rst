@@ -19,10 +19,11 @@ those of run ``release_5``, one ``make signoff`` from a clean checkout of
 8d56a5f, and its ECO stage (commit d87eb86) also splits a leaf clock net
 that the route rounds left slow. The sign-off command ended in SIGNOFF
 PASS, every own check passed, and its hand-off views were built from its
-ECO database and read by their consumer tools. No release has been made
-of this layout yet. Release 1.0 (run ``release_4``, commit 1405b5c) is
-signed off, with the sequencer before the mend, and its figures are named
-as such.
+ECO database and read by their consumer tools. Release 1.1 (run
+``release_6``, commit a7a1472) rebuilt this layout exactly from a clean
+checkout and passed sign-off with the release bars. Release 1.0 (run
+``release_4``, commit 1405b5c) is signed off, with the sequencer before
+the mend, and its figures are named as such.
 
 Outline
 -------

@@ -37,3 +37,4 @@ release_5,clean-checkout make signoff of the mended sequencer RTL; whole sign-of
 eco_leaf,ECO stage with a clock slew session on release_5 (stopped),,,,,,,29970,"make signoff at commit 209adbf in release_5's clone, flow stages unchanged; ECO stage as release_5 through route round 3 (routing check passes); the TT session (own OpenRCX extraction, equal to sign-off's 88.7 ps) split clknet_leaf_45_clk_smp_regs onto a second BUFx12; route round 4 (103 nets) 0 router violations, then sign-off's routing check 29,970 misses (22,343 minimum area M2-M5, 7,608 corner spacing M2-M6) on held nets; round 5 released 21,902 nets and the run was stopped; session reverted in 7317b9d"
 eco_leaf_2,ECO stage with the leaf split on sign-off's parasitics on release_5's routed database; whole sign-off and own checks,90465,12263,+4.3,,+2.3,0,0,"make signoff FLOW_CORES=12 ECO_CORES=14 SIGNOFF_CORES=12 (--record) at commit d87eb86 in release_5's clone, flow stages unchanged by their content stamps; 1 h 53 min; ECO 1 h 16 min: sessions and route rounds 1 to 3 as release_5, sign-off's parasitics check on round 3's filled database (191 s), TT session split clknet_leaf_45_clk_smp_regs (12 of 31 loads onto a second BUFx12), round 4 (103 nets) 0 router violations, routing check passes; SIGNOFF PASS dpd, 28 passed, not applicable: frozen, antenna, rebuilt, levels, faults, record; lock compared and passed; clock pin slew 52.0 ps at TT; hold +2.3 ps at FF (func and shift), +9.9 TT, +22.3 SS; setup +4.3 ps at SS; own checks all pass (clock report 330.4/329.7/350.6 ps at SS, skew 57.1, crossing 38.5/35.1/32.8 ps; views within 2.8 ps; SLVT 9.1%); IR 2.53%; power 65.5 mW; record runs/signoff.csv written"
 integration_trial_2,trial top level around eco_leaf_2's views: placed and routed top; flat / model / alone timing,,,,,+2.3,,,"make integration-trial INTEGRATION_CORES=4 with integration/published_arrival_eco_leaf_2.tsv and integration/signoff_eco_leaf_2.tsv in eco_leaf_2's clone at d87eb86, 26 min 12 s, 6.5 GB peak, beside a 12-thread detailed route; neighbours balanced at SS (residual -2.4 ps clk_smp, +0.4 ps pclk; 32 to 39 ps early at FF); block alone within 0.02 ps of sign-off except func FF setup (+151.13 against +150.81); inside the block flat equals alone in func and shift at SS/TT/FF (hold +22.3/+9.9/+2.3 func, +25.3/+14.6/+2.3 shift; 300 worst endpoints, none lower flat); models read output hold up to 12.9 ps high at SS (dac -8.2 flat, +4.7 model) and 7.8 ps at FF; CRPR off -38.9 ps, two corners in one session -109.8 ps; self-test not rerun; no DRC, LVS or drop analysis of the top"
+release_6,clean-checkout make signoff with the release bars (release 1.1); whole sign-off and own checks,90465,12263,+4.3,,+2.3,0,0,"fresh clone of commit d87eb86 beside the limits with an empty build folder under /var/cache (fast-forwarded to da844dd and then a7a1472 during the run; no flow, ECO or sign-off input changed), make signoff FLOW_CORES=12 ECO_CORES=14 SIGNOFF_CORES=12 SIGNOFF_RUN_FLAGS=--release, 3 h 53 min, 33.0 GB peak; placement, tree, global route, detailed route and final databases identical to release_5's; ECO stage 1 h 12 min, final database and DEF identical to eco_leaf_2's (GDS geometry identical by KLayout's comparison); SIGNOFF PASS dpd with --release against eco_leaf_2's record, 29 passed (lock and record among them), not applicable: frozen, antenna, rebuilt, levels, faults; every figure equal to eco_leaf_2's; own checks all pass"

@@ -55,9 +55,24 @@ documents and records, and leave every file that the flow and the ECO
 stage read as it was (209adbf changed the ECO stage and 7317b9d took the
 change out again).
 
-No release has been made of the mended RTL yet. A release needs one
-clean-checkout `make signoff SIGNOFF_RUN_FLAGS=--release` against the
-committed record, as release 1.0 had.
+**Release 1.1 is commit a7a1472, the mended RTL, signed off with the
+release bars.** The release run `release_6` (record
+`runs/release_6.rst`) ran `make signoff FLOW_CORES=12 ECO_CORES=14
+SIGNOFF_CORES=12 SIGNOFF_RUN_FLAGS=--release` once in a fresh clone of
+commit d87eb86 beside the specification's limits, with an empty build
+folder, in 3 h 53 min (33.0 GB peak), exit 0. The clone was fast-forwarded
+to a7a1472 during the run, and the commits in between change no file that
+the flow, the ECO stage or the sign-off configuration reads. The sign-off
+command ended in
+
+    SIGNOFF PASS dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the lock compared and the record check passing against the record
+of `eco_leaf_2`, and every own check passed. Its placement, tree, global
+route, detailed route and final databases are identical to `release_5`'s,
+its ECO database and DEF to `eco_leaf_2`'s, and every figure of the
+sign-off report but a simulation's run time equals `eco_leaf_2`'s, as do
+the own checks' reports, so the figures below serve for both.
 
 **Release 1.0 is commit 1405b5c, and the block is signed off on it, with
 the sequencer before the mend.** The
@@ -233,7 +248,6 @@ Open, outside the sign-off:
   while the loop runs. A stop in `STATE` 6 leaves averaged weights that no
   table holds yet. Both follow the specification and were found by reading
   (record `runs/sequencer_hold.rst`).
-* No release of the mended RTL (above).
 * The block is 90,465 cells in `eco_leaf_2` (90,286 in `release_4`)
   against the plan's 50,000.
 * The margins are thin: setup +4.3 ps at SS and hold +2.3 ps at FF in
@@ -261,8 +275,8 @@ Open, outside the sign-off:
   1.0, commit 1405b5c), and its first clean round passed sign-off's routing
   check (record `runs/eco_margin_route.rst`). The ECO stage keeps its own
   route.
-* The hold-margin ECO on release 1.0's database, and a release 1.1 from
-  it, were not carried out: the trial integration gives a flat allowance of
+* The hold-margin ECO on release 1.0's database, and a release from it,
+  were not carried out: the trial integration gives a flat allowance of
   0 ps in every mode and corner, so there is no margin for such an ECO to
   add (*Predistorter specification*, section *Timing sign-off*).
 * The `clk_qtr` root net `clk_qtr_root9530` runs about 150 um from its
