@@ -351,7 +351,7 @@ the `muted` run (`SEARCH_PEAK` with branch A silent) catches
 | static IR drop at SS | at most 3% per rail | 2.53% on the worst rail | `eco_leaf_2` (`release_4`: 2.54%; `release_1`: 10.18% and 7.90%) |
 | power on the bench workload | figure | 65.5 mW (estimate, 46.1 mW in the macros) | `eco_leaf_2` (`release_4`: 65.6 mW) |
 | DRC, LVS | clean | DRC clean in the judged rules on 68 of 340 windows (113,395 markers in 19 rules that stock blocks break too, not judged), LVS pass | `eco_leaf_2` (`release_4`: 112,172 markers in 17 rules) |
-| sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks pass | `eco_leaf_2`, commit d87eb86 on the flow stages of commit 8d56a5f (`release_4`, commit 1405b5c, RTL before the mend: SIGNOFF PASS with the release bars, 28 checks pass) |
+| sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks pass; with the release bars 29 | `eco_leaf_2`, commit d87eb86 on the flow stages of commit 8d56a5f; `release_6` (release 1.1, commit a7a1472, clean checkout) (`release_4`, commit 1405b5c, RTL before the mend: SIGNOFF PASS with the release bars, 28 checks pass) |
 
 Figures through a macro rest on its typical-only view and are estimates. The
 clock report used the parasitics of the flow's final report.
