@@ -175,9 +175,9 @@ Closed:
   (record `runs/place_margin.rst`) and in `release_3` and `release_4`,
   whose placement databases are identical.
 * CI (`.ci/run`, `make -j2 ci`) on a clean clone with an empty HOME,
-  against the 20-minute aim: exit 0 in 696 s at commit da844dd beside a
-  layout run on 12 threads (the later commits change only the README and
-  records, documents and integration tables). Earlier: 644 s at 52ec6b5 alone, 565 s at 10a9d37 and
+  against the 20-minute aim: exit 0 in 705 s at commit 269931a alone (the
+  later commit changes only the README). Earlier: 696 s at da844dd beside
+  a layout run on 12 threads, 644 s at 52ec6b5 alone, 565 s at 10a9d37 and
   542 s at 63988ba beside `release_5`'s runs, 1,150 s at af5c6ec beside a
   four-thread ECO trial, 1,059 s at 52df0b3 alone, 1,108 s at b82d2b8
   alone, 881 s at 0316dc6 beside `route_q`'s ECO stage, 1,049 s at
